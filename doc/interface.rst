@@ -1,0 +1,520 @@
+Interface
+=========
+
+The multicast replication engine (``mre``) takes 48-bit multicast descriptors
+from the queue manager, looks up the group, splits the stack's modules between
+the two ring directions, walks this module's port list and returns one 40-bit
+copy record per copy on ``LANES`` credit-based enqueue lanes. This page is the
+behaviour seen at the ports and registers, and the testbench is written from
+it. ``LANES`` is 4.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - side
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - W
+     - core clock, 115 MHz (120 MHz grade)
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - W
+     - register port clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - W
+     - core domain reset, active low, asserted asynchronously
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     -
+     - W
+     - register port reset, active low, asserted asynchronously
+   * - ``qm_desc_valid``
+     - in
+     - 1
+     - core_clk
+     - S
+     - descriptor valid
+   * - ``qm_desc_ready``
+     - out
+     - 1
+     - core_clk
+     - S
+     - descriptor ready, driven from a register
+   * - ``qm_desc_data``
+     - in
+     - 48
+     - core_clk
+     - S
+     - descriptor
+   * - ``qm_enq_valid``
+     - out
+     - LANES
+     - core_clk
+     - S
+     - copy record valid, one bit per lane
+   * - ``qm_enq_data``
+     - out
+     - 40 x LANES
+     - core_clk
+     - S
+     - copy records, lane ``l`` on bits ``40*l+39`` to ``40*l``
+   * - ``qm_enq_credit``
+     - in
+     - LANES
+     - core_clk
+     - S
+     - one credit returned per lane and cycle while high
+   * - ``reg_req``
+     - in
+     - 1
+     - cfg_clk
+     - N
+     - register request
+   * - ``reg_write``
+     - in
+     - 1
+     - cfg_clk
+     - N
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 10
+     - cfg_clk
+     - N
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - N
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - cfg_clk
+     - N
+     - register acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - N
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - W
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - W
+     - test mode: bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - W
+     - scan chain inputs, chains 0 to 6 on ``core_clk``, chain 7 on ``cfg_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - W
+     - scan chain outputs
+
+Every ``qm_`` input is captured in a register next to its pin, and every
+``qm_`` output is driven by one. No path runs from a ``qm_`` input to a
+``qm_`` output within a cycle. In functional mode ``scan_en`` and
+``test_mode`` are 0, and the scan outputs carry no function.
+
+Descriptor
+----------
+
+A descriptor is transferred at a rising edge of ``core_clk`` where both
+``qm_desc_valid`` and ``qm_desc_ready`` are high. That edge is the acceptance
+edge, E0, from which latencies are counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:27
+     - handle
+   * - 26:17
+     - group ID
+   * - 16:14
+     - source module
+   * - 13:8
+     - source port
+   * - 7:0
+     - carried module bitmap
+
+A descriptor whose source port equals the east stack port number
+(``STACK_PORTS.east``) arrived from the east neighbour. One whose source port
+equals the west stack port number, and not the east one, arrived from the west
+neighbour. Both are stack descriptors. Every other descriptor is a front-port
+descriptor, whose carried bitmap is ignored. For front-port traffic the queue
+manager sets the source module to this module's ID.
+
+``qm_desc_ready`` is low while the core domain is in reset, while
+``CTRL.enable`` is 0, and while the descriptor queue cannot take another
+descriptor. The queue holds 256 descriptors beyond the input register.
+
+Copy record
+-----------
+
+A record is presented on lane ``l`` for exactly one cycle, with
+``qm_enq_valid[l]`` high. The queue manager takes every record presented.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:19
+     - handle of the descriptor
+   * - 18:13
+     - port
+   * - 12:1
+     - info
+   * - 0
+     - last
+
+There are three kinds of record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - port
+     - info
+   * - local copy
+     - a port of the entry's bitmap (0 to 51)
+     - the entry's encapsulation ID
+   * - stack copy
+     - ``STACK_PORTS.east`` or ``STACK_PORTS.west``
+     - the onward module bitmap in bits 7:0, bits 11:8 zero
+   * - release
+     - 63
+     - 0
+
+Every accepted descriptor ends with exactly one record that has ``last`` set,
+and no record of that descriptor follows it. A release record is sent when the
+walk ends with no copy left to flag: no copy at all, a final entry emptied by
+source-port suppression, or an error after some copies. A release record
+always has ``last`` set.
+
+All records of one descriptor leave on one lane. Its stack copies come first
+(east before west), then its local copies in list order, and within an entry
+in increasing port order. Records of different descriptors may interleave on a
+lane, and the lane that a descriptor takes is free.
+
+Credits
+-------
+
+Each lane has a credit counter, loaded with ``CREDITS`` (16) by a core reset.
+A record costs one credit, and each cycle in which ``qm_enq_credit[l]`` is
+high returns one. A lane never has more than ``CREDITS`` records outstanding,
+so a record is never presented without a credit. The queue manager must not
+return more credits than it has taken records. A credit and a record in one
+cycle leave the count unchanged. A credit takes effect at most two edges after
+it is sampled.
+
+Replication
+-----------
+
+Let ``me`` be ``MODULE.id``, ``T`` the group entry's module bitmap, ``C`` the
+carried bitmap and ``s`` the source module. ``EAST[s]`` and ``WEST[s]`` are
+the direction masks of source module ``s``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - descriptor
+     - east copy bitmap
+     - west copy bitmap
+     - local walk
+   * - front-port
+     - ``T & ~bit(me) & EAST[s]``
+     - ``T & ~bit(me) & WEST[s]``
+     - ``T[me]``
+   * - stack, from the east
+     - none
+     - ``C & ~bit(me) & WEST[s]``
+     - ``C[me] & T[me]``
+   * - stack, from the west
+     - ``C & ~bit(me) & EAST[s]``
+     - none
+     - ``C[me] & T[me]``
+
+A stack copy is made only where its bitmap is not zero. A local walk starts at
+``head[me]`` of the group entry.
+
+- A stack descriptor with ``C[me]`` set and ``T[me]`` clear makes its onward
+  copy alone and counts a table mismatch, because the stack's tables are not
+  updated at one instant.
+- A stack descriptor whose source module equals ``me`` is dropped by the loop
+  guard: it sends a release record only and counts a loop error.
+- A group entry with a parity error sends a release record only and counts a
+  group parity error.
+
+The walk reads the entry at the pointer, sends one local copy for each set bit
+of its port bitmap, and follows the next pointer until an entry with the end
+flag. For a front-port descriptor the bit of its source port is cleared in
+every entry (source-port suppression). The final local copy of the end entry
+has ``last`` set, unless a release record follows.
+
+- An entry with a parity error in either half sends no copy, ends the walk
+  with a release record and counts a list parity error.
+- A walk reads at most 2,048 entries. If the 2,048th entry has no end flag,
+  its copies are sent and the walk ends with a release record, and a walk
+  limit error is counted. This ends a cyclic list.
+- A descriptor with neither a walk nor a stack copy sends a release record.
+- Where no walk follows, the final stack copy has ``last`` set.
+
+Latency and throughput
+----------------------
+
+Without contention (the queue empty, a free context, no bank conflict, credit
+available and no other record waiting on the lane), a descriptor's first record
+is presented from edge E8, counting the acceptance edge as E0. That holds for a
+first local copy. An entry that source-port suppression empties adds four
+cycles, so a head entry holding only the source port gives E12. The bound for
+the first record is 13 edges, with these conditions.
+
+Without contention, the first copies of two successive entries of one walk
+leave at most 5 cycles apart when the first of them holds at most four copies.
+A lane requests an entry's successor 4 cycles after it requests the entry.
+
+With twelve descriptors waiting, local lists of two to six entries (at least
+three on average) whose entries average two copies, credits returned within
+six cycles and no table writes, each lane presents one record a cycle. The
+testbench's workload prints this rate over its steady-state window as
+``FIGURE copies_per_cycle``, the mean number of records presented per cycle
+over all lanes.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``cfg_clk``. ``reg_req`` rises
+with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and they stay stable
+until ``reg_ack`` rises. ``reg_ack`` rises with ``reg_rdata`` valid, then
+``reg_req`` falls, then ``reg_ack`` falls. A new request may start once
+``reg_ack`` is low. The access itself is made in the core domain, so every
+access takes some cycles of both clocks. ``reg_rdata`` is 0 after a write.
+
+Registers are 32 bits wide at word addresses. Unlisted addresses read 0 and
+ignore writes, and unlisted bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0 ``enable``, 1 ``parity_inject``
+     - 0
+   * - 0x001
+     - ``MODULE``
+     - RW
+     - 2:0 ``id``
+     - 0
+   * - 0x002
+     - ``STACK_PORTS``
+     - RW
+     - 5:0 ``east``, 13:8 ``west``
+     - 0x3F3F
+   * - 0x003
+     - ``STATUS``
+     - RO
+     - 0 ``drain``
+     - 0
+   * - 0x004 to 0x007
+     - ``STAGE0`` to ``STAGE3``
+     - RW
+     - staging bits 31:0, 63:32, 95:64 and 127:96
+     - 0
+   * - 0x008
+     - ``COMMAND``
+     - WO
+     - 10:0 ``index``, 16 ``table``, 17 ``read``
+     - reads 0
+   * - 0x010 to 0x017
+     - ``MASK0`` to ``MASK7``
+     - RW
+     - 7:0 ``east``, 15:8 ``west`` of source module 0 to 7
+     - 0
+   * - 0x020
+     - ``ERR_GROUP_PARITY``
+     - RC
+     - 15:0 count
+     - 0
+   * - 0x021
+     - ``ERR_LIST_PARITY``
+     - RC
+     - 15:0 count
+     - 0
+   * - 0x022
+     - ``ERR_LOOP``
+     - RC
+     - 15:0 count
+     - 0
+   * - 0x023
+     - ``ERR_MISMATCH``
+     - RC
+     - 15:0 count
+     - 0
+   * - 0x024
+     - ``ERR_WALK_LIMIT``
+     - RC
+     - 15:0 count
+     - 0
+
+The error counters saturate at 0xFFFF. RC means read-only, and any write
+clears the counter. An event in the same cycle as the clearing write is
+lost.
+
+A write to ``COMMAND`` makes one table access, and its acknowledge comes after
+the access is complete.
+
+- ``table`` 0 is the group table, with ``index[9:0]`` the group ID. ``table``
+  1 is the list, with ``index[10:0]`` the entry pointer.
+- ``read`` 0 writes all 128 staging bits to the entry in one SRAM cycle, so a
+  lookup or a walk sees the old entry or the new one, never a mix. The two
+  parity bits (63 and 127) are computed by the engine, and are inverted when
+  ``CTRL.parity_inject`` is 1.
+- ``read`` 1 copies the stored entry, parity bits included, into the staging
+  registers.
+
+Tables
+------
+
+Each half of an entry (bits 63:0 and 127:64) has even parity: bit 63 is the
+exclusive OR of bits 62:0, and bit 127 that of bits 126:64. Reserved bits
+are stored as written.
+
+.. list-table:: Group entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - module bitmap
+   * - 8+11m+10 to 8+11m, m = 0 to 4
+     - head of module m's list segment
+   * - 63
+     - parity of bits 62:0
+   * - 64+11(m-5)+10 to 64+11(m-5), m = 5 to 7
+     - head of module m's list segment
+   * - 126:97
+     - reserved
+   * - 127
+     - parity of bits 126:64
+
+A head is valid where its bit of the module bitmap is set.
+
+.. list-table:: List entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 51:0
+     - port bitmap, bit p for port p
+   * - 62:52
+     - next pointer
+   * - 63
+     - parity of bits 62:0
+   * - 75:64
+     - encapsulation ID
+   * - 76
+     - end flag
+   * - 126:77
+     - reserved
+   * - 127
+     - parity of bits 126:64
+
+The list has 2,048 entries in four banks. An entry's bank is pointer bits 1:0,
+and its row pointer bits 10:2. The tables' SRAMs are not cleared by a reset.
+Software writes every group entry and list entry before a descriptor uses it.
+
+Updates and drain
+-----------------
+
+Software builds a new list in free entries and then rewrites the group entry,
+so a walk sees the old list or the new one. ``STATUS.drain`` is set by a
+group-table write. It clears once every descriptor looked up before that write
+has sent its last record. A further group-table write while it is set extends
+the wait to descriptors looked up before the later write, and the bit may stay
+set a few cycles longer than that. Old entries may be freed only once it reads
+0. A credit stall can hold a walk for any time, so no fixed wait is safe.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a group-table write and a lookup of the same group in one cycle
+     - the write is made first and the lookup reads the new entry
+   * - a list write and a walk's read of the same entry in one cycle
+     - the order is free: the walk reads the old entry or the new one, never a mix
+   * - two lanes on one bank in one cycle
+     - one is granted, round-robin among the lanes and table writes, and the other asks again the next cycle
+   * - a credit and a record on one lane in one cycle
+     - the count is unchanged
+   * - a register request while the core domain is in reset
+     - not acknowledged until the core reset has ended, then made
+   * - a register request while the cfg domain is in reset
+     - ignored; ``reg_ack`` stays low
+   * - a counter event and a clearing write in one cycle
+     - the counter is cleared and the event is lost
+
+Resets
+------
+
+Each domain is reset asynchronously by its own reset and released through a
+synchronizer on its own clock. In test mode the synchronizers are bypassed.
+
+A core reset alone (``core_rst_n`` low) drops every accepted descriptor
+without a last record, empties the queue, reloads the credit counters with
+``CREDITS`` and returns every register of the core domain to its reset value,
+``CTRL.enable`` included, so ``qm_desc_ready`` stays low until software enables
+the engine again. The table SRAMs keep their contents. The queue manager's
+side of the ``qm_`` interface (its handles and enqueue buffers) must be reset
+by the same ``core_rst_n``. A register request that is open during a core
+reset is made once the reset has ended, so a write may be made twice.
+
+A cfg reset alone (``cfg_rst_n`` low) drops ``reg_ack`` and ends an open
+request from the cfg side. A request that the core domain has already seen is
+completed there. The register port takes a new request only once the core
+domain's acknowledge has returned to low, which takes a few cycles of each
+clock after the reset ends. The address and data held for the core domain
+have no reset and are loaded only while no request is open, so a cfg reset
+never changes them while the core samples them.

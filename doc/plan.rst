@@ -1,0 +1,278 @@
+Multicast replication engine: design plan
+=========================================
+
+The multicast replication engine (``mre``) of the stackable switch chip takes
+48-bit multicast descriptors from the queue manager, looks the group up in a
+stack-wide table of 1,024 groups, splits the stack's modules between the two
+ring directions and walks this module's port list, returning one 40-bit copy
+record per copy on credit-based enqueue lanes. The chip has 48 1GbE ports and
+four 10GbE ports, two of which join up to eight chips in a ring.
+
+It is one flat block in IHP SG13G2 with 14 SRAM macros. ``core_clk`` runs at
+115 MHz (8.70 ns), and a 120 MHz (8.33 ns) revision is made by timing ECO on
+the routed 115 MHz database. The register port runs on ``cfg_clk`` (50 MHz,
+asynchronous). What is seen at the ports and registers is in the interface
+page, and the review's findings are in the design review page.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - name
+   * - level
+     - ``mre``, the only one, built flat
+   * - clocks
+     - ``core_clk``, ``cfg_clk``
+   * - modes
+     - ``func`` (``scan_en`` 0, ``test_mode`` 0), ``shift`` (``scan_en`` 1, ``test_mode`` 1, both clocks 25 MHz), ``capture`` (``scan_en`` 0, ``test_mode`` 1, both clocks 25 MHz)
+   * - resets
+     - ``core_rst_n``, ``cfg_rst_n``
+   * - sizing parameter
+     - ``LANES`` = 4 (3 to 5 accepted), four list contexts per lane
+
+Pipeline
+--------
+
+Edges count from acceptance (E0), without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - unit
+   * - E0
+     - descriptor in the input register
+     - ``mre_desc_queue``
+   * - E1
+     - group table address latched, queue bypassed
+     - ``mre_group_lookup``
+   * - E2
+     - group data captured at the macro
+     - ``mre_group_lookup``
+   * - E3
+     - prune and dispatch into a lane context
+     - ``mre_prune``, ``mre_dispatch``
+   * - E4
+     - bank allocated, address latched by the list macro
+     - ``mre_walker``, ``mre_bank_alloc``
+   * - E5
+     - list data captured at the macro
+     - ``mre_list_bank``
+   * - E6
+     - return crossbar into the lane
+     - ``mre_return_xbar``
+   * - E7
+     - parity, next pointer, entry into the expander
+     - ``mre_walker``
+   * - E8
+     - first copy record in the output register, on the port
+     - ``mre_enq_lane``
+
+A descriptor that finds the queue non-empty is written at E1 and read three
+edges later at the earliest. The successor of an entry requested at E4 is
+requested at E8, from the next pointer registered at E7. Both latency budgets
+keep one spare cycle for a repeater register on all four bank returns (then
+E9, E13 and 5).
+
+Throughput: four contexts at one entry per four cycles supply one entry a
+cycle to a lane, and an entry of two copies needs half of that. The queue and
+the group table pass one descriptor a cycle, so four copies a cycle also needs
+at least four local copies per descriptor.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``mre_desc_queue``
+     - input register, 256-deep queue in two 2P macros, registered ready; an empty queue passes the input register straight to the lookup
+   * - ``mre_group_lookup``
+     - group table (four 1P 512x64, rows by group bit 9), parity check, table commands, drain status
+   * - ``mre_prune``
+     - direction split, loop guard, mismatch, local walk decision
+   * - ``mre_dispatch``
+     - work item to a lane with a free context, round-robin
+   * - ``mre_walker``
+     - four contexts, one list request a cycle, entry buffer, expander at one copy a cycle, suppression, last flag, release record
+   * - ``mre_bank_alloc``
+     - per bank, round-robin among lanes and table commands; allocation and address drive share one cycle
+   * - ``mre_list_bank``
+     - 512 x 128 bits in two 1P 512x64; read data captured at the macro
+   * - ``mre_return_xbar``
+     - bank capture registers to lanes by the grant's lane tag, one fixed latency for all banks
+   * - ``mre_enq_lane``
+     - credit counter, output register on the port
+   * - ``mre_reg_port``
+     - cfg domain side of the register handshake
+   * - ``mre_reg_core``
+     - core domain registers, staging, commands, error counters
+   * - wrappers
+     - ``mre_sram_1p_512x64``, ``mre_sram_2p_256x32``, ``mre_sram_2p_256x16``, ``mre_clock_gate``, ``mre_sync``, ``mre_reset_sync``
+
+Unit interfaces
+---------------
+
+All signals below are on ``core_clk`` unless named otherwise. A pulse is high
+for one cycle.
+
+Configuration from ``mre_reg_core``, held in registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``cfg_enable``
+     - 1
+     - ``CTRL.enable``
+   * - ``cfg_module_id``
+     - 3
+     - ``MODULE.id``
+   * - ``cfg_east_port``, ``cfg_west_port``
+     - 6 each
+     - ``STACK_PORTS``
+   * - ``cfg_east_mask``, ``cfg_west_mask``
+     - 64 each
+     - source module ``s`` at bits ``8s+7`` to ``8s``
+
+Table commands from ``mre_reg_core``. ``tbl_req`` is held from the command
+until the cycle after ``tbl_done``, and the other signals are stable while it
+is high. Parity bits 63 and 127 of ``tbl_wdata`` are already computed,
+inverted when ``CTRL.parity_inject`` is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - dir
+     - meaning
+   * - ``tbl_req``
+     - 1
+     - to lookup and bank allocator
+     - command pending
+   * - ``tbl_list``
+     - 1
+     - to lookup and bank allocator
+     - 0 group table, 1 list
+   * - ``tbl_read``
+     - 1
+     - to lookup and bank allocator
+     - 1 read, 0 write
+   * - ``tbl_index``
+     - 11
+     - to lookup and bank allocator
+     - group ID or entry pointer
+   * - ``tbl_wdata``
+     - 128
+     - to lookup and bank allocator
+     - entry to write
+   * - ``tbl_done``
+     - 1
+     - to register core
+     - pulse: the access is complete
+   * - ``tbl_rdata``
+     - 128
+     - to register core
+     - entry read, valid with ``tbl_done``
+
+Events and status into ``mre_reg_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``ev_group_parity``, ``ev_loop``, ``ev_mismatch``
+     - 1 each
+     - pulse from the prune stage, at most one of each a cycle
+   * - ``ev_list_parity``, ``ev_walk_limit``
+     - LANES each
+     - pulse per lane, several lanes in one cycle
+   * - ``drain``
+     - 1
+     - ``STATUS.drain``
+
+Work item from ``mre_dispatch`` to walker ``l``. ``lane_free[l]`` comes from
+registers of the walker and is high while the lane has a free context.
+``wi_valid[l]`` loads that context at the next edge (E3), and only one lane
+is loaded a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - meaning
+   * - ``handle``
+     - 21
+     - descriptor handle
+   * - ``suppress``
+     - 1
+     - front-port descriptor: clear the source port's bit
+   * - ``src_port``
+     - 6
+     - source port
+   * - ``walk``
+     - 1
+     - walk the local list
+   * - ``head``
+     - 11
+     - first entry pointer
+   * - ``stack0_valid``, ``stack0_port``, ``stack0_bitmap``
+     - 1, 6, 8
+     - first stack copy (east when both)
+   * - ``stack1_valid``, ``stack1_port``, ``stack1_bitmap``
+     - 1, 6, 8
+     - second stack copy (west)
+   * - ``gen``
+     - 1
+     - lookup generation, for the drain status
+
+A work item with neither a walk nor a stack copy sends a release record. The
+walker reports ``ctx_gen0[l]`` and ``ctx_gen1[l]``, high while a busy context
+of lane ``l`` holds generation 0 or 1, and a context is busy until its last
+record is in the lane's output register.
+
+List requests from walker ``l`` to ``mre_bank_alloc``: ``req_valid[l]``,
+``req_ptr[l]`` (11 bits), and ``req_grant[l]`` back in the same cycle. A
+granted request's address is latched by the macro at the next edge (E4). The
+read returns to the lane at E6 as ``ret_valid[l]`` with ``ret_data[l]`` (128
+bits), through the bank's capture register (E5) and the crossbar.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - ports
+   * - ``mre_sram_1p_512x64``
+     - ``clk``, ``scan_en``, ``men``, ``wen``, ``ren``, ``addr[8:0]``, ``din[63:0]``, ``dout[63:0]``
+   * - ``mre_sram_2p_256x32``
+     - ``clk``, ``scan_en``, ``wr_en``, ``wr_addr[7:0]``, ``wr_data[31:0]``, ``rd_en``, ``rd_addr[7:0]``, ``rd_data[31:0]``
+   * - ``mre_sram_2p_256x16``
+     - as the 256x32, with 16-bit data
+   * - ``mre_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+   * - ``mre_sync``
+     - ``clk``, ``rst_n``, ``d``, ``q``
+   * - ``mre_reset_sync``
+     - ``clk``, ``rst_n``, ``test_mode``, ``rst_n_sync``
+
+The SRAM wrappers tie the byte masks high, the BIST inputs low and ``A_DLY``
+and ``B_DLY`` high, and hold MEN low while ``scan_en`` is high. The read data
+is the macro's ``DOUT``, which holds its value until the next read, and is
+captured by the user in a register next to the macro. The 2P macros write on
+port A and read on port B. The clock gate is ``sg13g2_slgcp_1`` with
+``test_enable`` on its SCE pin.
