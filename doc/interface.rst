@@ -179,6 +179,8 @@ manager sets the source module to this module's ID.
 ``qm_desc_ready`` is low while the core domain is in reset, while
 ``CTRL.enable`` is 0, and while the descriptor queue cannot take another
 descriptor. The queue holds 256 descriptors beyond the input register.
+Clearing ``CTRL.enable`` stops acceptance one cycle after the write, and
+descriptors already accepted are still replicated.
 
 Copy record
 -----------
@@ -276,7 +278,8 @@ A stack copy is made only where its bitmap is not zero. A local walk starts at
 - A stack descriptor whose source module equals ``me`` is dropped by the loop
   guard: it sends a release record only and counts a loop error.
 - A group entry with a parity error sends a release record only and counts a
-  group parity error.
+  group parity error. The loop guard is checked first, so a looped stack
+  descriptor counts a loop error alone.
 
 The walk reads the entry at the pointer, sends one local copy for each set bit
 of its port bitmap, and follows the next pointer until an entry with the end
@@ -509,11 +512,13 @@ without a last record, empties the queue, reloads the credit counters with
 the engine again. The table SRAMs keep their contents. The queue manager's
 side of the ``qm_`` interface (its handles and enqueue buffers) must be reset
 by the same ``core_rst_n``. A register request that is open during a core
-reset is made once the reset has ended, so a write may be made twice.
+reset is made once the reset has ended, so a write may be made twice. A read
+that the core domain acknowledged within two ``cfg_clk`` cycles before a core
+reset may return 0.
 
 A cfg reset alone (``cfg_rst_n`` low) drops ``reg_ack`` and ends an open
 request from the cfg side. A request that the core domain has already seen is
-completed there. The register port takes a new request only once the core
+completed there but not acknowledged. The register port takes a new request only once the core
 domain's acknowledge has returned to low, which takes a few cycles of each
 clock after the reset ends. The address and data held for the core domain
 have no reset and are loaded only while no request is open, so a cfg reset

@@ -10,6 +10,7 @@ module mre_sram_1p_512x64 (
   output logic [63:0] dout
 );
 
+  // MEN is held low in scan shift, or shifting data would write the array.
   RM_IHPSG13_1P_512x64_c2_bm_bist macro (
     .A_CLK       (clk),
     .A_MEN       (men & ~scan_en),

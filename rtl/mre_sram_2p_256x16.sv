@@ -12,6 +12,7 @@ module mre_sram_2p_256x16 (
 
   logic [15:0] unused_write_dout; // port A never reads
 
+  // MEN is held low in scan shift, or shifting data would write the array.
   RM_IHPSG13_2P_256x16_c2_bm_bist macro (
     // WRITE PORT
     .A_CLK       (clk),

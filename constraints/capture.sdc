@@ -1,0 +1,16 @@
+# CLOCK PERIODS
+set core_period 40.0
+set cfg_period 40.0
+
+# TEST CONTROLS
+# Capture mode: every flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+# Capture mode: resets come straight from their pins.
+set_case_analysis 1 [get_ports test_mode]
+
+# PORT BUDGETS
+set qm_delay [expr {0.25 * $core_period}]
+set reg_delay [expr {0.25 * $cfg_period}]
+set test_share 0.25
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,57 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, working concrete cases through it. Each finding
+below gives the failing case, its severity, the fix that the plan took, and
+the testbench run or flow run that covers it. Run names are the testbench's
+``+test=`` values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 30 26
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - Twelve descriptors wait, each with a one-entry list of two copies. The queue and group table pass one descriptor a cycle, so the lanes issue at most two copies a cycle, not four.
+     - serious
+     - The throughput figure is stated with its conditions: lists of two to six entries (three or more on average), two copies per entry on average, credits back within six cycles, no table writes.
+     - ``workload`` (``FIGURE copies_per_cycle``)
+   * - A front-port descriptor from port 7 walks entry A (ports 1, 2) and then end entry B (port 7 only). B gives nothing after suppression, so no record carries last. An error after some copies ends the same way.
+     - serious
+     - A walk that ends with no copy left to flag sends a release record (port 63) with last.
+     - ``descriptors`` (emptied end entry), ``errors`` (list parity after copies), ``walk_limit`` (limit after copies)
+   * - The same list in the order B, A from port 7: with the queue in the path the first copy leaves at E15, past the bound of 13.
+     - serious
+     - An empty queue is bypassed, so the group address is latched at E1 and the first copy leaves at E8, or E12 when suppression empties the head. The bound is stated with its conditions.
+     - ``latency`` (first-record assertion, emptied head entry)
+   * - A repeater register on the farthest bank's return only: a lane granted that bank at t and a near bank at t+1 receives both entries at t+4 and loses one.
+     - serious
+     - One fixed return latency for all four banks; a repeater, if placement needs one, goes on all four.
+     - ``latency`` (one lane on two banks in consecutive cycles), return-latency assertion in the RTL
+   * - A walk of group 7 is held at entry 41 by a credit stall while software rewrites group 7 and reuses entry 42 in another group. The stalled walk then copies to the other group's ports. No fixed wait is safe.
+     - serious
+     - ``STATUS.drain``, set by a group-table write and cleared once every descriptor looked up before it has sent its last record.
+     - ``updates`` (credits stalled across a rewrite)
+   * - A core reset with 200 descriptors queued and lane 0 at zero credits: the descriptors never get a last record, and lane 0 restarts at full credit while the queue manager still holds records.
+     - serious
+     - A core reset drops every accepted descriptor, and the same ``core_rst_n`` resets the queue manager's side of the interface (integration notes).
+     - ``core_reset`` (reset in mid-traffic, then a descriptor and a register access in the first cycle after it)
+   * - A group-table commit is inside the core's synchronizer when a cfg reset clears the held address and data, and the core writes zeros to entry 0.
+     - serious
+     - The held address and data have no reset and load only while no request is open. A request that the core has seen completes, and a new one is taken only once the synchronized acknowledge is low.
+     - ``cfg_reset`` (reset during an open write, table checked, access in the first cycle after it)
+   * - Group 300 gains module 5 and module 2's table is updated first. A descriptor from module 2 carries bit 5, but module 5's own entry still has bit 5 clear and a stale head, so the walk copies to another group's ports.
+     - serious
+     - A local walk needs this module's bit both in the carried bitmap and in its own entry; otherwise only the onward copy is made and a table mismatch is counted.
+     - ``descriptors`` (mismatch case)
+   * - The block's 3% IR limit is measured from feeds at the chip's TopMetal2 crossings, and the chip's own drop up to those feeds adds to it.
+     - serious as reported
+     - None to the limit: the block has one level, so the 3% is its own, and the chip's grid has its own budget up to the block's TopMetal1 pins. The integration notes state the split and the feed pitch.
+     - sign-off ``ir`` with sources at the assumed feeds
+   * - The early SRAM clock was overstated, SRAM input hold was unbudgeted, and MEN and WEN setup is positive.
+     - minor
+     - The plan uses 0.15 to 0.3 ns of early clock, budgets about 1,000 hold cells in the channels, and counts MEN setup (up to 0.97 ns) in the E4 budget.
+     - timing runs after the clock tree (SRAM read slack, E4 path, hold cell count)

@@ -1,0 +1,90 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD_DIR ?= build/mre
+BUILD := $(ROOT)/$(BUILD_DIR)
+SCRIPTS := flow/scripts
+MODE_SDC := constraints/func.sdc
+SDC_FILES := $(wildcard $(ROOT)/constraints/*.sdc)
+
+OPENROAD := openroad -no_init -exit
+YOSYS := yosys -q
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+RTL_LIST ?= flow/rtl.f
+
+export BUILD_DIR RTL_LIST
+export SDC_FILE := $(MODE_SDC)
+# save_image starts the GUI, which needs no display this way.
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: all synth floorplan pdn place cts route finish timing_place check_floorplan check_floorplan_case clean FORCE
+all: place check_floorplan
+
+# STAGE INPUTS
+# A stage runs again when the hash of its inputs changes, whatever their dates.
+RTL_FILES := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/$(RTL_LIST)))
+SETTINGS := $(ROOT)/flow/settings.tcl
+
+synth_inputs := $(ROOT)/$(SCRIPTS)/synth.tcl $(ROOT)/$(RTL_LIST) $(RTL_FILES)
+floorplan_inputs := $(ROOT)/$(SCRIPTS)/floorplan.tcl $(ROOT)/$(SCRIPTS)/scan_replace.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/1_synth.v
+pdn_inputs := $(ROOT)/$(SCRIPTS)/pdn.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb
+place_inputs := $(ROOT)/$(SCRIPTS)/place.tcl $(ROOT)/$(SCRIPTS)/scan_stitch.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/3_pdn.odb
+cts_inputs := $(ROOT)/$(SCRIPTS)/cts.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/4_place.odb
+route_inputs := $(ROOT)/$(SCRIPTS)/route.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/5_cts.odb
+finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/6_route.odb
+timing_place_inputs := $(ROOT)/$(SCRIPTS)/report_timing.tcl $(SDC_FILES) $(BUILD)/4_place.odb
+
+# The stamp is rewritten only when the hash differs, so an unchanged
+# input leaves the stage's output up to date.
+$(BUILD)/%.hash: FORCE
+	@mkdir -p $(BUILD)
+	@cat $($*_inputs) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD)/floorplan.hash: $(BUILD)/1_synth.v
+$(BUILD)/pdn.hash: $(BUILD)/2_floorplan.odb
+$(BUILD)/place.hash: $(BUILD)/3_pdn.odb
+$(BUILD)/cts.hash: $(BUILD)/4_place.odb
+$(BUILD)/route.hash: $(BUILD)/5_cts.odb
+$(BUILD)/finish.hash: $(BUILD)/6_route.odb
+$(BUILD)/timing_place.hash: $(BUILD)/4_place.odb
+
+# STAGES
+$(BUILD)/1_synth.v: $(BUILD)/synth.hash
+	cd $(ROOT) && $(YOSYS) -l $(BUILD)/1_synth.log -c $(SCRIPTS)/synth.tcl
+
+define openroad_stage
+$(BUILD)/$(1).odb: $(BUILD)/$(2).hash
+	cd $(ROOT) && $(OPENROAD) $(SCRIPTS)/$(2).tcl 2>&1 | tee $(BUILD)/$(1).log
+$(2): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call openroad_stage,2_floorplan,floorplan))
+$(eval $(call openroad_stage,3_pdn,pdn))
+$(eval $(call openroad_stage,4_place,place))
+$(eval $(call openroad_stage,5_cts,cts))
+$(eval $(call openroad_stage,6_route,route))
+$(eval $(call openroad_stage,7_finish,finish))
+
+synth: $(BUILD)/1_synth.v
+
+# REPORTS
+$(BUILD)/4_place_timing.rpt: $(BUILD)/timing_place.hash
+	cd $(ROOT) && TIMING_DESIGN=$(BUILD)/4_place.odb $(OPENROAD) $(SCRIPTS)/report_timing.tcl > $@.tmp && mv $@.tmp $@
+
+timing_place: $(BUILD)/4_place_timing.rpt
+place: timing_place
+
+# CHECKS
+check_floorplan: $(BUILD)/4_place.odb
+	cd $(ROOT) && CHECK_DESIGN=$< $(OPENROAD) $(SCRIPTS)/check_floorplan.tcl
+
+# The committed bad case must make the check fail.
+check_floorplan_case: $(BUILD)/4_place.odb
+	cd $(ROOT) && PLACED_DESIGN=$< BAD_DESIGN=$(BUILD)/misplaced.odb \
+	  $(OPENROAD) tests/cases/floorplan_misplaced/edit.tcl
+	cd $(ROOT) && if CHECK_DESIGN=$(BUILD)/misplaced.odb $(OPENROAD) $(SCRIPTS)/check_floorplan.tcl; \
+	  then echo "check_floorplan passed a misplaced floorplan"; exit 1; fi
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,114 @@
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set stdcell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+}
+set slow_libs [list $stdcell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set rc_script $platform_dir/setRC.tcl
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# FLOORPLAN
+# Utilization counts standard cells and macros over the core, as
+# initialize_floorplan does. The outline follows the synthesized area until
+# RTL freeze, when its core width and height are written here.
+set core_utilization 0.50
+set core_aspect 1.6
+set core_size {}
+
+# Margins keep the core on the site and row grid.
+set die_margin_x 10.08
+set die_margin_y 11.34
+
+# Tracks sit on the cells' pin grid, not on the platform's.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# MACROS
+set column_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set channel_width 90.0
+set pair_gap 7.56
+set macro_halo 7.56
+set channel_mouth_depth 30.0
+
+# Each channel is faced by the two macros that match its pattern, one pair
+# in each column. Patterns are regular expressions on instance names.
+set column_channels {
+  ch1 {{group_lookup\..*rows?\[0\]} {group_lookup\..*rows?\[1\]}}
+  ch2 {{banks?\[0\]} {banks?\[2\]}}
+  ch3 {{banks?\[1\]} {banks?\[3\]}}
+}
+
+# Queue macros, north to south, with their pin edges facing each other.
+set queue_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set queue_channel_width 40.0
+
+# PINS
+set record_bits 40
+set edge_pin_layer Metal4
+set edge_pin_pitch 3.84
+set west_pin_layer Metal3
+set west_pin_pitch 3.36
+
+# West pins by the channel or corner that leads them into the spine.
+set west_pin_groups {
+  ch1    {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
+  ch2    {scan_en core_rst_n core_clk test_mode}
+  ch3    {scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6]}
+  corner {cfg_rst_n cfg_clk scan_in[7] scan_out[7]}
+}
+
+# ROUTING LAYERS
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# POWER GRID
+# At 0.1 W/mm2 in the spine, fed every 200 um along each TopMetal1 strap,
+# the drop on each rail stays under 1 mV against 36 mV allowed, so the straps
+# are kept narrow. Every TopMetal1 strap drops a
+# via stack to each rail under it, which blocks Metal2 and Metal4 there.
+set rail_width 0.44
+set core_strap_width 2.0
+set core_strap_pitch 105.84
+set top_strap_layer TopMetal1
+set top_strap_width 3.0
+set top_strap_pitch 100.8
+set top_strap_offset 25.2
+
+# Over a macro the pitch and offset put a VDD strap on the 38.8 um long
+# VDD! pins at the pin edge in either orientation, so the periphery is fed
+# there and not only through its four full-height VDD! pins.
+set macro_strap_width 3.0
+set macro_strap_spacing 3.0
+set macro_strap_pitch 25.2
+set macro_strap_offset 10.0
+
+# PLACEMENT
+# The queue manager's port registers sit in rows along the south edge under
+# their pins: 16.8 um scan flops against a 3.84 um pin pitch need five rows.
+set port_register_rows 5
+# Cells grow by 15 to 20% through repair and the clock tree, so the target
+# leaves the spine near 65% after them.
+set place_density 0.55
+
+# Routability mode stays off. With Metal1 to Metal4 blocked over the macros
+# its overflow estimate stayed near 0.6, and the placer kept inflating cells
+# for over ten minutes without converging.
+set global_placement_options {-timing_driven}
+set max_displacement 200
+
+# PICTURES
+set image_resolution 2.0
