@@ -17,7 +17,7 @@ export SDC_FILE := $(MODE_SDC)
 # save_image starts the GUI, which needs no display this way.
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan pdn place cts route finish timing_place check_floorplan check_floorplan_case clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish views timing_place check_floorplan check_floorplan_case clean picture FORCE
 all: place check_floorplan
 
 # STAGE INPUTS
@@ -29,9 +29,9 @@ synth_inputs := $(ROOT)/$(SCRIPTS)/synth.tcl $(ROOT)/$(RTL_LIST) $(RTL_FILES)
 floorplan_inputs := $(ROOT)/$(SCRIPTS)/floorplan.tcl $(ROOT)/$(SCRIPTS)/scan_replace.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/1_synth.v
 pdn_inputs := $(ROOT)/$(SCRIPTS)/pdn.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb
 place_inputs := $(ROOT)/$(SCRIPTS)/place.tcl $(ROOT)/$(SCRIPTS)/scan_stitch.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/3_pdn.odb
-cts_inputs := $(ROOT)/$(SCRIPTS)/cts.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/4_place.odb
-route_inputs := $(ROOT)/$(SCRIPTS)/route.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/5_cts.odb
-finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/6_route.odb
+cts_inputs := $(ROOT)/$(SCRIPTS)/cts.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/report_clock.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/4_place.odb
+route_inputs := $(ROOT)/$(SCRIPTS)/route.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/5_cts.odb
+finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SETTINGS) $(SDC_FILES) $(BUILD)/6_route.odb
 timing_place_inputs := $(ROOT)/$(SCRIPTS)/report_timing.tcl $(SDC_FILES) $(BUILD)/4_place.odb
 
 # The stamp is rewritten only when the hash differs, so an unchanged
@@ -64,7 +64,7 @@ $(eval $(call openroad_stage,3_pdn,pdn))
 $(eval $(call openroad_stage,4_place,place))
 $(eval $(call openroad_stage,5_cts,cts))
 $(eval $(call openroad_stage,6_route,route))
-$(eval $(call openroad_stage,7_finish,finish))
+$(eval $(call openroad_stage,6_final,finish))
 
 synth: $(BUILD)/1_synth.v
 
@@ -74,6 +74,14 @@ $(BUILD)/4_place_timing.rpt: $(BUILD)/timing_place.hash
 
 timing_place: $(BUILD)/4_place_timing.rpt
 place: timing_place
+
+# HAND-OFF VIEWS
+# The finish stage writes the GDS, DEF, netlist, SDC and LEF abstract. Each
+# corner's SPEF and Liberty come from a session of their own.
+$(BUILD)/mre_%.lib: $(BUILD)/6_final.odb $(ROOT)/$(SCRIPTS)/corner_views.tcl $(SETTINGS)
+	cd $(ROOT) && VIEW_CORNER=$* $(OPENROAD) $(SCRIPTS)/corner_views.tcl 2>&1 | tee $(BUILD)/views_$*.log
+
+views: $(BUILD)/mre_slow.lib $(BUILD)/mre_fast.lib
 
 # CHECKS
 check_floorplan: $(BUILD)/4_place.odb
@@ -88,3 +96,11 @@ check_floorplan_case: $(BUILD)/4_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# PICTURES
+# A small picture of a stage's database for the run records:
+# make -f flow/Makefile picture STAGE=4_place PICTURE_FILE=runs/NAME/layout.png
+PICTURE_RESOLUTION ?= 4.0
+picture: $(BUILD)/$(STAGE).odb
+	cd $(ROOT) && PICTURE_DESIGN=$< PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_FILE=$(abspath $(PICTURE_FILE)) \
+	  $(OPENROAD) $(SCRIPTS)/picture.tcl

@@ -14,6 +14,11 @@ set slow_libs [list $stdcell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $sram_masters {
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
+# The SRAMs have no view at -40 C, so their -55 C view stands in.
+set fast_libs [list $stdcell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -109,6 +114,41 @@ set place_density 0.55
 # for over ten minutes without converging.
 set global_placement_options {-timing_driven}
 set max_displacement 200
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too, so no cluster is larger.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_max_fanout 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 150
+# The SRAM clock pins hang this many buffer levels above the leaves of
+# their capture registers, about 0.15 ns early per level at the slow corner.
+set sram_clock_levels 2
+set sram_clock_pins {A_CLK B_CLK}
+# A hold margin of 0.03 ns left nothing at sign-off.
+set hold_margin 0.05
+
+# ROUTING
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 10
+set route_threads 4
+# Plain fill only: decap cells break M1.b next to routed Metal1.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# HAND-OFF VIEWS
+# The kit's extraction rules are nominal. The slow corner's SPEF takes the
+# maximum RC and the fast corner's the minimum, about 11% either side.
+set rc_scale {slow 1.11 fast 0.89}
+set stream_layer_map $platform_dir/sg13g2.map
+set stream_gds [list $platform_dir/gds/sg13g2_stdcell.gds]
+foreach master $sram_masters {
+  lappend stream_gds $sram_dir/gds/$master.gds
+}
+# The SRAM libraries hold empty placeholder cells, which the stream check allows.
+set stream_empty_cells {^RM_IHPSG13_\dP_BITKIT_16x2_}
 
 # PICTURES
 set image_resolution 2.0

@@ -2,7 +2,7 @@
 package mre_pkg;
 
   // SIZES
-  localparam int LANES = 4;
+  localparam int LANES = 5;
   localparam int CONTEXTS = 4;
   localparam int CREDITS = 16;
   localparam int BANKS = 4;

@@ -84,8 +84,11 @@ foreach entry $port_flops {
 source $scripts_dir/scan_stitch.tcl
 
 # REPAIR
+# Every port that switches gets its own buffer, as the chip expects of a block.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement -max_displacement $max_displacement

@@ -1,0 +1,1719 @@
+// Self-checking top-level testbench of the replication engine.
+module mre_tb;
+  import mre_model_pkg::*;
+
+  localparam int LANES = mre_pkg::LANES;
+  localparam int CREDITS = 16;
+  localparam int CONTEXTS = 4;
+  localparam int QUEUE_DEPTH = 256;
+  localparam real CFG_PERIOD_NS = 20.0;
+  localparam int MAX_ERRORS = 20;
+
+  // REGISTER MAP
+  localparam logic [9:0] CTRL = 10'h000;
+  localparam logic [9:0] MODULE = 10'h001;
+  localparam logic [9:0] STACK_PORTS = 10'h002;
+  localparam logic [9:0] STATUS = 10'h003;
+  localparam logic [9:0] STAGE0 = 10'h004;
+  localparam logic [9:0] COMMAND = 10'h008;
+  localparam logic [9:0] MASK0 = 10'h010;
+  localparam logic [9:0] ERR0 = 10'h020;
+
+  localparam logic [9:0] ERR_ADDRESS[ERROR_KINDS] = '{10'h020, 10'h021, 10'h022, 10'h023, 10'h024};
+
+  function automatic string error_name(int kind);
+    case (kind)
+      ERR_GROUP_PARITY: return "group parity";
+      ERR_LIST_PARITY: return "list parity";
+      ERR_LOOP: return "loop";
+      ERR_MISMATCH: return "mismatch";
+      default: return "walk limit";
+    endcase
+  endfunction
+
+  // RECORD TRACKING
+  class tracker;
+    logic [47:0] descriptor;
+    mre_prediction options[$];
+    int position;
+    int lane;
+    int order;
+    int phase;                  // accepted before, during or after a pending group write
+    longint accept_edge;
+    longint first_edge;
+    longint last_edge;
+    longint entry_edges[int];   // launch edge of the first copy of each walk position
+    int entry_sizes[int];
+
+    function new(logic [47:0] value, longint accepted_at, int position_in_stream);
+      descriptor = value;
+      position = 0;
+      lane = -1;
+      order = position_in_stream;
+      accept_edge = accepted_at;
+      first_edge = -1;
+      last_edge = -1;
+    endfunction
+  endclass
+
+  // CLOCKS AND RESETS
+  real period_ns;
+  logic core_clk;
+  logic cfg_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+
+  // PORTS
+  logic qm_desc_valid;
+  logic qm_desc_ready;
+  logic [47:0] qm_desc_data;
+  logic [LANES-1:0] qm_enq_valid;
+  logic [40*LANES-1:0] qm_enq_data;
+  logic [LANES-1:0] qm_enq_credit;
+  logic reg_req;
+  logic reg_write;
+  logic [9:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  mre dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .qm_desc_valid(qm_desc_valid),
+    .qm_desc_ready(qm_desc_ready),
+    .qm_desc_data(qm_desc_data),
+    .qm_enq_valid(qm_enq_valid),
+    .qm_enq_data(qm_enq_data),
+    .qm_enq_credit(qm_enq_credit),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // QUEUE MANAGER
+  logic judging;
+  logic [LANES-1:0] credit_hold;
+  int credit_delay_min;
+  int credit_delay_max;
+  int outstanding[LANES];
+  int received[LANES];
+  int qm_errors;
+
+  mre_tb_qm #(.LANES(LANES), .CREDITS(CREDITS)) qm (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .judging(judging),
+    .enq_valid(qm_enq_valid),
+    .hold(credit_hold),
+    .delay_min(credit_delay_min),
+    .delay_max(credit_delay_max),
+    .enq_credit(qm_enq_credit),
+    .outstanding(outstanding),
+    .received(received),
+    .errors(qm_errors)
+  );
+
+  // BENCH STATE
+  string test_name;
+  int errors;
+  longint cycle;
+  mre_model model;
+  tracker inflight[int];
+  tracker finished[int];
+  logic [47:0] pending[$];
+  bit sending;
+  int accepted_count;
+  int completed_count;
+  int expected_errors[ERROR_KINDS];
+  logic [20:0] next_handle;
+  bit entry_used[ENTRIES];
+  bit keep_finished;
+  int group_phase;
+  bit enable_off;           // CTRL.enable is known to be 0
+  bit enable_on;            // CTRL.enable is known to be 1
+  bit parity_inject;
+  int idle_cycles;
+  longint credit_sample_edge[LANES];
+  longint record_launch_edge[LANES];
+  int reset_edges;
+  bit core_reset_open;      // a register request was raised while the core domain was in reset
+  logic [31:0] stage_shadow[4];
+  bit window_open;
+  longint window_records;
+  longint window_cycles;
+
+  // FAILURE REPORTING
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %t %s: %s", $realtime, test_name, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic string describe(logic [39:0] record);
+    return $sformatf("handle %0d port %0d info 0x%03h last %0d", record[39:19], record[18:13], record[12:1],
+                     record[0]);
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.70;
+    core_clk = 1'b0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    #3.1;
+    forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // WATCHDOG
+  initial begin
+    #(2_000_000.0);
+    $display("BENCH FAIL watchdog: %s did not finish", test_name);
+    $finish;
+  end
+
+  // DESCRIPTOR ACCEPTANCE AND RECORD CHECKS
+  always @(posedge core_clk) begin
+    cycle++;
+
+    if (!core_rst_n) begin
+      reset_edges++;
+      if (judging && reset_edges > 1) begin
+        if (qm_desc_ready !== 1'b0)
+          fail("qm_desc_ready is not low while the core domain is in reset");
+        if (qm_enq_valid !== '0)
+          fail("a record is presented while the core domain is in reset");
+      end
+    end else if (judging) begin
+      reset_edges = 0;
+
+      if (enable_off && qm_desc_ready)
+        fail("qm_desc_ready is high while CTRL.enable is 0");
+      if (enable_on && idle_cycles > 8 && qm_desc_ready !== 1'b1)
+        fail("qm_desc_ready is low while the engine is enabled and idle");
+
+      if (qm_desc_valid && qm_desc_ready)
+        accept(qm_desc_data);
+
+      for (int l = 0; l < LANES; l++) begin
+        if (qm_enq_credit[l])
+          credit_sample_edge[l] = cycle;
+        if (qm_enq_valid[l] === 1'b1)
+          record_launch_edge[l] = cycle - 1;
+      end
+
+      for (int l = 0; l < LANES; l++)
+        if (qm_enq_valid[l])
+          check_record(l, qm_enq_data[40*l +: 40]);
+
+      if (inflight.size() == 0 && pending.size() == 0)
+        idle_cycles++;
+      else
+        idle_cycles = 0;
+
+      if (window_open) begin
+        window_cycles++;
+        for (int l = 0; l < LANES; l++)
+          window_records += qm_enq_valid[l];
+      end
+    end
+
+    // Next descriptor, held until accepted, with random data while idle
+    if (core_rst_n && sending && pending.size() > 0) begin
+      qm_desc_valid <= 1'b1;
+      qm_desc_data <= pending[0];
+    end else begin
+      qm_desc_valid <= 1'b0;
+      qm_desc_data <= 48'({$urandom, $urandom});
+    end
+  end
+
+  // The queue manager's handles go with the core reset, so every accepted descriptor is forgotten.
+  always @(negedge core_rst_n) begin
+    inflight.delete();
+    pending.delete();
+    qm_desc_valid <= 1'b0;
+    enable_off = 1;
+    enable_on = 0;
+    parity_inject = 0;
+    foreach (expected_errors[k])
+      expected_errors[k] = 0;
+    foreach (stage_shadow[w])
+      stage_shadow[w] = '0;
+    if (model != null)
+      model.reset_registers();
+  end
+
+  function automatic void accept(logic [47:0] descriptor);
+    tracker item;
+    mre_prediction outcomes[$];
+    logic [20:0] handle;
+    handle = descriptor[47:27];
+    if (pending.size() == 0 || pending[0] !== descriptor) begin
+      fail("accepted descriptor is not the one presented");
+      return;
+    end
+    void'(pending.pop_front());
+    if (inflight.exists(handle)) begin
+      fail($sformatf("bench reused handle %0d", handle));
+      return;
+    end
+    model.predict_all(descriptor, outcomes);
+    foreach (outcomes[i])
+      if (outcomes[i].unwritten)
+        fail($sformatf("bench sent group %0d that uses an entry it never wrote", descriptor[26:17]));
+    item = new(descriptor, cycle, accepted_count);
+    item.phase = group_phase;
+    item.options = outcomes;
+    inflight[handle] = item;
+    accepted_count++;
+  endfunction
+
+  // A pending table write can reach descriptors already waiting in the queue, so their outcomes are widened.
+  function automatic void widen_inflight();
+    mre_prediction outcomes[$];
+    mre_prediction kept[$];
+    bit agrees;
+    foreach (inflight[h]) begin
+      model.predict_all(inflight[h].descriptor, outcomes);
+      kept.delete();
+      foreach (outcomes[i]) begin
+        agrees = outcomes[i].records.size() >= inflight[h].position;
+        for (int r = 0; agrees && r < inflight[h].position; r++)
+          agrees = outcomes[i].records[r] === inflight[h].options[0].records[r];
+        if (agrees)
+          kept.push_back(outcomes[i]);
+      end
+      if (kept.size() != 0) begin
+        inflight[h].options = kept;
+        if (group_phase == 1)
+          inflight[h].phase = 1;
+      end
+    end
+  endfunction
+
+  function automatic void check_record(int lane, logic [39:0] record);
+    tracker item;
+    mre_prediction matched[$];
+    logic [20:0] handle;
+    int position;
+    handle = record[39:19];
+    if (!inflight.exists(handle)) begin
+      fail($sformatf("lane %0d presents a record of a handle not in flight: %s", lane, describe(record)));
+      return;
+    end
+    item = inflight[handle];
+
+    if (item.lane < 0) begin
+      item.lane = lane;
+      item.first_edge = cycle - 1;
+    end else if (item.lane != lane) begin
+      fail($sformatf("handle %0d moved from lane %0d to lane %0d", handle, item.lane, lane));
+    end
+
+    foreach (item.options[i])
+      if (item.options[i].records.size() > item.position && item.options[i].records[item.position] === record)
+        matched.push_back(item.options[i]);
+    if (matched.size() == 0) begin
+      if (item.options[0].records.size() > item.position)
+        fail($sformatf("lane %0d record %0d of descriptor 0x%012h: expected %s, got %s", lane, item.position,
+                       item.descriptor, describe(item.options[0].records[item.position]), describe(record)));
+      else
+        fail($sformatf("lane %0d record after the last of descriptor 0x%012h: %s", lane, item.descriptor,
+                       describe(record)));
+      inflight.delete(handle);
+      return;
+    end
+    item.options = matched;
+
+    position = matched[0].positions[item.position];
+    if (position >= 0) begin
+      if (!item.entry_edges.exists(position)) begin
+        item.entry_edges[position] = cycle - 1;
+        item.entry_sizes[position] = 0;
+      end
+      item.entry_sizes[position]++;
+    end
+    item.position++;
+
+    if (record[0]) begin
+      item.last_edge = cycle - 1;
+      if (matched[0].error != ERR_NONE)
+        expected_errors[matched[0].error]++;
+      if (keep_finished)
+        finished[handle] = item;
+      inflight.delete(handle);
+      completed_count++;
+    end
+  endfunction
+
+  // REGISTER HANDSHAKE MONITOR
+  logic previous_ack;
+  logic [31:0] previous_rdata;
+  int cfg_reset_edges;
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      cfg_reset_edges++;
+      if (judging && cfg_reset_edges > 1 && reg_ack !== 1'b0)
+        fail("reg_ack is not low while the cfg domain is in reset");
+    end else if (judging) begin
+      cfg_reset_edges = 0;
+      if (reg_ack && !previous_ack && !reg_req)
+        fail("reg_ack rose without a request");
+      if (!reg_ack && previous_ack && reg_req)
+        fail("reg_ack fell while reg_req was still high");
+      if (reg_ack && previous_ack && reg_rdata !== previous_rdata)
+        fail("reg_rdata changed while reg_ack was high");
+      if (core_reset_open && !core_rst_n && reg_ack)
+        fail("a register request was acknowledged while the core domain was in reset");
+    end
+    previous_ack = cfg_rst_n ? reg_ack : 1'b0;
+    previous_rdata = reg_rdata;
+  end
+
+  // TEST SUITE
+  // Tests are class methods because Verilator inlines module tasks into their callers, and all of them in one
+  // coroutine of the initial block take many minutes to compile.
+  class test_suite;
+
+    // REGISTER ACCESS
+    task reg_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                    output logic [31:0] rdata, input int timeout = 200);
+      int waited;
+      @(negedge cfg_clk);
+      reg_req = 1'b1;
+      reg_write = write;
+      reg_addr = address;
+      reg_wdata = data;
+
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < timeout);
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("no reg_ack for %s of 0x%03h", write ? "write" : "read", address));
+        @(negedge cfg_clk);
+        reg_req = 1'b0;
+        rdata = 'x;
+        return;
+      end
+      rdata = reg_rdata;
+      if (write && rdata !== 32'd0)
+        fail($sformatf("reg_rdata is 0x%08h after a write of 0x%03h", rdata, address));
+      @(negedge cfg_clk);
+      reg_req = 1'b0;
+      reg_write = 1'($urandom);
+      reg_addr = 10'($urandom);
+      reg_wdata = $urandom;
+
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < timeout);
+      if (reg_ack !== 1'b0)
+        fail($sformatf("reg_ack stays high after the request of 0x%03h fell", address));
+    endtask
+
+    task reg_write_word(input logic [9:0] address, input logic [31:0] data);
+      logic [31:0] ignored;
+      if (address == CTRL && data[0])
+        enable_off = 0;
+      if (address == CTRL)
+        enable_on = 0;
+      reg_access(1'b1, address, data, ignored);
+      if (address == CTRL) begin
+        enable_off = !data[0];
+        enable_on = data[0];
+        parity_inject = data[1];
+      end
+      if (address >= STAGE0 && address < STAGE0 + 4)
+        stage_shadow[address - STAGE0] = data;
+      if (address >= ERR0 && address < ERR0 + ERROR_KINDS)
+        expected_errors[address - ERR0] = 0;
+    endtask
+
+    task reg_read_word(input logic [9:0] address, output logic [31:0] data);
+      reg_access(1'b0, address, 32'd0, data);
+    endtask
+
+    task reg_expect(input logic [9:0] address, input logic [31:0] expected, input string what);
+      logic [31:0] data;
+      reg_read_word(address, data);
+      if (data !== expected)
+        fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+    endtask
+
+    // TABLE ACCESS
+    task write_stage(input logic [127:0] entry);
+      for (int w = 0; w < 4; w++)
+        if (stage_shadow[w] !== entry[32*w +: 32])
+          reg_write_word(STAGE0 + 10'(w), entry[32*w +: 32]);
+    endtask
+
+    task write_group(input int index, input logic [127:0] entry);
+      write_stage(entry);
+      reg_write_word(COMMAND, {14'd0, 1'b0, 1'b0, 5'd0, 11'(index)});
+      model.group_table[index & 1023] = with_parity(entry, parity_inject);
+    endtask
+
+    task write_list(input int index, input logic [127:0] entry);
+      write_stage(entry);
+      reg_write_word(COMMAND, {14'd0, 1'b0, 1'b1, 5'd0, 11'(index)});
+      model.list_table[index] = with_parity(entry, parity_inject);
+    endtask
+
+    task read_table(input bit list, input int index, output logic [127:0] entry);
+      logic [31:0] word;
+      reg_write_word(COMMAND, {14'd0, 1'b1, list, 5'd0, 11'(index)});
+      for (int w = 0; w < 4; w++) begin
+        reg_read_word(STAGE0 + 10'(w), word);
+        entry[32*w +: 32] = word;
+        stage_shadow[w] = word;
+      end
+    endtask
+
+    task expect_table(input bit list, input int index, input string what);
+      logic [127:0] entry;
+      logic [127:0] expected;
+      read_table(list, index, entry);
+      expected = list ? model.list_table[index] : model.group_table[index & 1023];
+      if (entry !== expected)
+        fail($sformatf("%s: %s entry %0d reads %032h, expected %032h", what, list ? "list" : "group", index,
+                       entry, expected));
+    endtask
+
+    // CONFIGURATION
+    task configure(input logic [2:0] module_id, input logic [5:0] east_port, input logic [5:0] west_port,
+                   input logic [7:0] east_mask[8], input logic [7:0] west_mask[8]);
+      reg_write_word(MODULE, {29'd0, module_id});
+      reg_write_word(STACK_PORTS, {18'd0, 2'd0, west_port, 2'd0, east_port});
+      for (int s = 0; s < 8; s++)
+        reg_write_word(MASK0 + 10'(s), {16'd0, west_mask[s], east_mask[s]});
+      model.module_id = module_id;
+      model.east_port = east_port;
+      model.west_port = west_port;
+      model.east_mask = east_mask;
+      model.west_mask = west_mask;
+    endtask
+
+    task configure_plain(input logic [2:0] module_id);
+      logic [7:0] none[8];
+      foreach (none[s])
+        none[s] = '0;
+      configure(module_id, 6'd50, 6'd51, none, none);
+    endtask
+
+    task enable(input bit on);
+      reg_write_word(CTRL, {30'd0, parity_inject, on});
+    endtask
+
+    task set_parity_inject(input bit on);
+      reg_write_word(CTRL, {30'd0, on, enable_on});
+    endtask
+
+    // LIST BUILDING
+    function int allocate_entry(int bank = -1);
+      int index;
+      for (int tries = 0; tries < 20000; tries++) begin
+        index = $urandom_range(ENTRIES - 1);
+        if (bank >= 0)
+          index = (index & ~3) | bank;
+        if (!entry_used[index]) begin
+          entry_used[index] = 1;
+          return index;
+        end
+      end
+      $fatal(1, "bench ran out of list entries");
+      return 0;
+    endfunction
+
+    function logic [51:0] random_bitmap(int copies, int port_limit = PORTS);
+      logic [51:0] bitmap;
+      int port;
+      bitmap = '0;
+      while ($countones(bitmap) < copies) begin
+        port = $urandom_range(port_limit - 1);
+        bitmap[port] = 1'b1;
+      end
+      return bitmap;
+    endfunction
+
+    // Writes the list tail first and returns its head.
+    task write_chain(input int pointers[$], input logic [51:0] bitmaps[$], input logic [11:0] encaps[$],
+                     input bit closed = 1);
+      for (int i = pointers.size() - 1; i >= 0; i--) begin
+        bit is_end;
+        int next;
+        is_end = closed && (i == pointers.size() - 1);
+        next = (i == pointers.size() - 1) ? (closed ? int'($urandom_range(ENTRIES - 1)) : pointers[0]) :
+               pointers[i + 1];
+        write_list(pointers[i], make_list_entry(bitmaps[i], 11'(next), encaps[i], is_end));
+      end
+    endtask
+
+    task build_list(input int length, input int copies_min, input int copies_max, input int port_limit,
+                    output int head);
+      int pointers[$];
+      logic [51:0] bitmaps[$];
+      logic [11:0] encaps[$];
+      for (int i = 0; i < length; i++) begin
+        pointers.push_back(allocate_entry());
+        bitmaps.push_back(random_bitmap($urandom_range(copies_max, copies_min), port_limit));
+        encaps.push_back(12'($urandom));
+      end
+      write_chain(pointers, bitmaps, encaps);
+      head = pointers[0];
+    endtask
+
+    function logic [127:0] group_entry(logic [7:0] bitmap, int own_head, logic [2:0] module_id);
+      logic [10:0] heads[8];
+      foreach (heads[m])
+        heads[m] = 11'($urandom);
+      heads[module_id] = 11'(own_head);
+      return make_group_entry(bitmap, heads);
+    endfunction
+
+    // TRAFFIC
+    function logic [20:0] new_handle();
+      next_handle = next_handle + 21'd1 + 21'($urandom_range(3));
+      return next_handle;
+    endfunction
+
+    function logic [47:0] front_port(int group, int src_port);
+      return make_descriptor(new_handle(), 10'(group), model.module_id, 6'(src_port), 8'($urandom));
+    endfunction
+
+    function logic [47:0] from_stack(int group, bit from_east, int source, logic [7:0] carried);
+      return make_descriptor(new_handle(), 10'(group), 3'(source), from_east ? model.east_port : model.west_port,
+                             carried);
+    endfunction
+
+    function void send(logic [47:0] descriptor);
+      pending.push_back(descriptor);
+    endfunction
+
+    task wait_cycles(input int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    task wait_idle(input int timeout = 20000, input string what = "traffic");
+      int waited;
+      waited = 0;
+      while ((pending.size() != 0 || inflight.size() != 0) && waited < timeout) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (pending.size() != 0 || inflight.size() != 0) begin
+        fail($sformatf("%s did not finish: %0d waiting, %0d in flight", what, pending.size(), inflight.size()));
+        foreach (inflight[h])
+          $display("  in flight: handle %0d descriptor 0x%012h, %0d of %0d records seen", h,
+                   inflight[h].descriptor, inflight[h].position, inflight[h].options[0].records.size());
+        pending.delete();
+        inflight.delete();
+      end
+      wait_cycles(12);
+    endtask
+
+    task check_credits_home(input string what);
+      int waited;
+      waited = 0;
+      while (waited < 100 && (outstanding[0] != 0 || outstanding[LANES-1] != 0 || outstanding[LANES/2] != 0)) begin
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(LANES * CREDITS);
+      for (int l = 0; l < LANES; l++)
+        if (outstanding[l] != 0)
+          fail($sformatf("%s: lane %0d still has %0d records outstanding", what, l, outstanding[l]));
+    endtask
+
+    // Idle engine, all credits back and one descriptor: the uncontended latency case.
+    task send_alone(input logic [47:0] descriptor, output tracker item);
+      wait_idle();
+      keep_finished = 1;
+      send(descriptor);
+      wait_idle(2000, "single descriptor");
+      item = finished.exists(descriptor[47:27]) ? finished[descriptor[47:27]] : null;
+      if (item == null)
+        fail($sformatf("descriptor 0x%012h did not complete", descriptor));
+    endtask
+
+    // ERROR COUNTERS
+    task check_counters(input string what);
+      for (int k = 0; k < ERROR_KINDS; k++)
+        reg_expect(ERR_ADDRESS[k], 32'(expected_errors[k]), {what, " ", error_name(k), " count"});
+    endtask
+
+    task clear_counters();
+      for (int k = 0; k < ERROR_KINDS; k++)
+        reg_write_word(ERR_ADDRESS[k], $urandom);
+    endtask
+
+    // Holds every lane's credits and checks that each lane stops at exactly CREDITS outstanding.
+    task probe_credits(input string what, input int group, input int copies_each);
+      int count;
+      credit_hold = '1;
+      count = (LANES * CREDITS) / copies_each + 2 * LANES;
+      for (int i = 0; i < count; i++)
+        send(front_port(group, 63));
+      wait_cycles(200);
+      for (int l = 0; l < LANES; l++)
+        if (outstanding[l] != CREDITS)
+          fail($sformatf("%s: lane %0d stopped at %0d records outstanding, expected %0d", what, l, outstanding[l],
+                         CREDITS));
+      credit_hold = '0;
+      wait_idle();
+      check_credits_home(what);
+    endtask
+
+    // TESTS
+
+    // REGISTERS
+    task test_registers();
+      logic [31:0] values[int];
+      logic [127:0] entry;
+      int indices[$];
+
+      // Reset values
+      reg_expect(CTRL, 32'd0, "reset");
+      reg_expect(MODULE, 32'd0, "reset");
+      reg_expect(STACK_PORTS, 32'h3F3F, "reset");
+      reg_expect(STATUS, 32'd0, "reset");
+      for (int w = 0; w < 4; w++)
+        reg_expect(STAGE0 + 10'(w), 32'd0, "reset");
+      reg_expect(COMMAND, 32'd0, "reset");
+      for (int s = 0; s < 8; s++)
+        reg_expect(MASK0 + 10'(s), 32'd0, "reset");
+      for (int k = 0; k < ERROR_KINDS; k++)
+        reg_expect(ERR_ADDRESS[k], 32'd0, "reset");
+      wait_cycles(20);
+      if (qm_desc_ready !== 1'b0)
+        fail("qm_desc_ready is high after reset with CTRL.enable 0");
+
+      // Unlisted bits and addresses
+      reg_write_word(CTRL, 32'hFFFF_FFFC);
+      reg_expect(CTRL, 32'h0000_0000, "unlisted CTRL bits");
+      reg_write_word(MODULE, 32'hFFFF_FFFF);
+      reg_expect(MODULE, 32'h0000_0007, "MODULE.id width");
+      reg_write_word(STACK_PORTS, 32'hFFFF_C0C0);
+      reg_expect(STACK_PORTS, 32'h0000_0000, "unlisted STACK_PORTS bits");
+      for (int s = 0; s < 8; s++) begin
+        reg_write_word(MASK0 + 10'(s), 32'hFFFF_FFFF);
+        reg_expect(MASK0 + 10'(s), 32'h0000_FFFF, "MASK width");
+      end
+      reg_write_word(STATUS, 32'hFFFF_FFFF);
+      reg_expect(STATUS, 32'd0, "STATUS is read-only");
+      indices = '{10'h009, 10'h00A, 10'h00F, 10'h018, 10'h01F, 10'h025, 10'h02F, 10'h030, 10'h100, 10'h200, 10'h3FF};
+      foreach (indices[i]) begin
+        reg_write_word(10'(indices[i]), 32'hFFFF_FFFF);
+        reg_expect(10'(indices[i]), 32'd0, "unlisted address");
+      end
+
+      // Distinct values read back at every address
+      values[CTRL] = 32'h0000_0002;
+      values[MODULE] = 32'h0000_0005;
+      values[STACK_PORTS] = 32'h0000_2A15;
+      for (int w = 0; w < 4; w++)
+        values[STAGE0 + w] = $urandom;
+      for (int s = 0; s < 8; s++)
+        values[MASK0 + s] = {16'd0, 16'($urandom)};
+      foreach (values[address])
+        reg_write_word(10'(address), values[address]);
+      foreach (values[address])
+        reg_expect(10'(address), values[address], "read-back");
+      reg_write_word(STACK_PORTS, 32'h0000_152A);
+      reg_expect(STACK_PORTS, 32'h0000_152A, "read-back");
+      reg_write_word(MODULE, 32'h0000_0002);
+      reg_expect(MODULE, 32'h0000_0002, "read-back");
+      reg_write_word(CTRL, 32'h0000_0001);
+      reg_expect(CTRL, 32'h0000_0001, "read-back");
+      reg_write_word(CTRL, 32'h0000_0000);
+      reg_expect(COMMAND, 32'd0, "COMMAND reads 0");
+
+      // Group table: every index bit, both rows, stray staging parity bits ignored
+      indices.delete();
+      indices.push_back(0);
+      for (int b = 0; b < 10; b++)
+        indices.push_back(1 << b);
+      indices.push_back(1023);
+      foreach (indices[i]) begin
+        entry = {$urandom, $urandom, $urandom, $urandom};
+        write_group(indices[i], entry);
+      end
+      foreach (indices[i])
+        expect_table(0, indices[i], "group table");
+      write_group(1024 + 5, {$urandom, $urandom, $urandom, $urandom});
+      expect_table(0, 5, "group index bit 10 ignored");
+      for (int w = 0; w < 4; w++)
+        reg_expect(STAGE0 + 10'(w), model.group_table[5][32*w +: 32], "staging after a read");
+
+      // List: every index bit and every bank
+      indices.delete();
+      indices.push_back(0);
+      for (int b = 0; b < 11; b++)
+        indices.push_back(1 << b);
+      indices.push_back(2047);
+      indices.push_back(1026);
+      indices.push_back(1029);
+      foreach (indices[i])
+        write_list(indices[i], {$urandom, $urandom, $urandom, $urandom});
+      foreach (indices[i])
+        expect_table(1, indices[i], "list");
+
+      // Injected parity in both tables
+      set_parity_inject(1);
+      write_group(700, {$urandom, $urandom, $urandom, $urandom});
+      write_list(1501, {$urandom, $urandom, $urandom, $urandom});
+      reg_expect(CTRL, 32'h0000_0002, "parity_inject read-back");
+      set_parity_inject(0);
+      write_group(701, {$urandom, $urandom, $urandom, $urandom});
+      expect_table(0, 700, "group entry with injected parity");
+      expect_table(1, 1501, "list entry with injected parity");
+      expect_table(0, 701, "group entry after parity_inject cleared");
+      expect_table(0, 0, "group entry 0 untouched");
+      expect_table(1, 0, "list entry 0 untouched");
+
+      // A group write with no traffic clears drain at once
+      reg_expect(STATUS, 32'd0, "drain after writes without traffic");
+    endtask
+
+    // FRONT-PORT AND STACK DESCRIPTORS
+    task random_config(output logic [2:0] module_id);
+      logic [7:0] east_mask[8];
+      logic [7:0] west_mask[8];
+      module_id = 3'($urandom_range(7, 1));
+      foreach (east_mask[s]) begin
+        east_mask[s] = 8'($urandom);
+        west_mask[s] = 8'($urandom) | ~east_mask[s];
+      end
+      configure(module_id, 6'd50, 6'd51, east_mask, west_mask);
+    endtask
+
+    task build_groups(input int first, input int count, input logic [2:0] module_id,
+                      input int length_max, input int copies_max);
+      int head;
+      logic [7:0] bitmap;
+      for (int g = first; g < first + count; g++) begin
+        bitmap = 8'($urandom);
+        if (g % 4 == 0)
+          bitmap[module_id] = 1'b1;
+        build_list($urandom_range(length_max, 1), 0, copies_max, PORTS, head);
+        write_group(g, group_entry(bitmap, head, module_id));
+      end
+    endtask
+
+    function logic [47:0] random_descriptor(int first, int count);
+      int group;
+      int kind;
+      int source;
+      group = first + $urandom_range(count - 1);
+      kind = $urandom_range(5);
+      do
+        source = $urandom_range(7);
+      while (source == model.module_id);
+      case (kind)
+        0, 1: return front_port(group, $urandom_range(51));
+        2: return make_descriptor(new_handle(), 10'(group), 3'(source), 6'($urandom_range(63)), 8'($urandom));
+        3: return from_stack(group, 1, source, 8'($urandom));
+        default: return from_stack(group, 0, source, 8'($urandom));
+      endcase
+    endfunction
+
+    task test_descriptors();
+      logic [2:0] module_id;
+      logic [7:0] east_mask[8];
+      logic [7:0] west_mask[8];
+
+      random_config(module_id);
+      build_groups(0, 32, module_id, 4, 5);
+      enable(1);
+
+      // Random mix with random gaps
+      for (int i = 0; i < 160; i++) begin
+        send(random_descriptor(0, 32));
+        if ($urandom_range(3) == 0)
+          wait_cycles($urandom_range(6));
+      end
+      wait_idle();
+      check_counters("mixed descriptors");
+
+      // Another module, one stack port number for both sides, and queue-manager rotated masks
+      module_id = 3'($urandom_range(7));
+      foreach (east_mask[s]) begin
+        east_mask[s] = 8'($urandom);
+        west_mask[s] = 8'($urandom);
+      end
+      configure(module_id, 6'd49, 6'd49, east_mask, west_mask);
+      build_groups(32, 16, module_id, 3, 4);
+      for (int i = 0; i < 80; i++)
+        send(random_descriptor(32, 16));
+      wait_idle();
+
+      // Stack ports inside the front-port range
+      configure(module_id, 6'd3, 6'd12, east_mask, west_mask);
+      for (int i = 0; i < 80; i++)
+        send(random_descriptor(32, 16));
+      wait_idle();
+      check_counters("stack ports 3 and 12");
+
+      // Disabled in mid-traffic: accepted descriptors still complete
+      for (int i = 0; i < 40; i++)
+        send(random_descriptor(32, 16));
+      wait_cycles(15);
+      enable(0);
+      wait_cycles(30);
+      if (pending.size() == 0)
+        fail("every descriptor was accepted before CTRL.enable was cleared");
+      if (inflight.size() != 0) begin
+        int waited;
+        waited = 0;
+        while (inflight.size() != 0 && waited < 5000) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (inflight.size() != 0)
+          fail("accepted descriptors did not complete while CTRL.enable was 0");
+      end
+      enable(1);
+      wait_idle();
+      check_counters("after re-enable");
+    endtask
+
+    // LATENCY
+    task check_first(input tracker item, input int bound, input string what);
+      longint latency;
+      if (item == null)
+        return;
+      latency = item.first_edge - item.accept_edge;
+      $display("latency %s: first record at E%0d, last at E%0d", what, latency, item.last_edge - item.accept_edge);
+      if (latency > bound)
+        fail($sformatf("%s: first record at E%0d, later than E%0d", what, latency, bound));
+    endtask
+
+    task check_entry_spacing(input tracker item, input string what);
+      if (item == null)
+        return;
+      foreach (item.entry_edges[p])
+        if (item.entry_edges.exists(p + 1) && item.entry_sizes[p] <= 4
+            && item.entry_edges[p + 1] - item.entry_edges[p] > 5)
+          fail($sformatf("%s: first copies of entries %0d and %0d are %0d cycles apart", what, p, p + 1,
+                         item.entry_edges[p + 1] - item.entry_edges[p]));
+    endtask
+
+    task test_latency();
+      tracker item;
+      int pointers[$];
+      logic [51:0] bitmaps[$];
+      logic [11:0] encaps[$];
+      logic [7:0] east_mask[8];
+      logic [7:0] west_mask[8];
+
+      foreach (east_mask[s]) begin
+        east_mask[s] = 8'h0C;
+        west_mask[s] = 8'h30;
+      end
+      configure(3'd1, 6'd50, 6'd51, east_mask, west_mask);
+
+      // One list per bank, entries of one to four copies, the head holding port 7 alone in list 4
+      for (int bank = 0; bank < 5; bank++) begin
+        pointers.delete();
+        bitmaps.delete();
+        encaps.delete();
+        for (int i = 0; i < 5; i++) begin
+          pointers.push_back(allocate_entry((bank + i) % 4));
+          bitmaps.push_back(random_bitmap(1 + (i + bank) % 4, 40));
+          encaps.push_back(12'($urandom));
+        end
+        if (bank == 4)
+          bitmaps[0] = 52'(1) << 7;
+        write_chain(pointers, bitmaps, encaps);
+        write_group(10 + bank, group_entry(8'h02, pointers[0], 3'd1));
+      end
+      write_group(20, group_entry(8'h0E, pointers[0], 3'd1));
+      write_group(21, group_entry(8'h0C, pointers[0], 3'd1));
+      write_group(22, group_entry(8'h00, pointers[0], 3'd1));
+      enable(1);
+
+      // First local copy at E8, or E9 with the spare repeater cycle
+      for (int bank = 0; bank < 4; bank++) begin
+        send_alone(front_port(10 + bank, 45), item);
+        check_first(item, 9, $sformatf("head in bank %0d", bank));
+        check_entry_spacing(item, $sformatf("list from bank %0d", bank));
+      end
+
+      // Head emptied by suppression
+      send_alone(front_port(14, 7), item);
+      check_first(item, 13, "head emptied by suppression");
+      check_entry_spacing(item, "list after an emptied head");
+
+      // Stack copies first, release only, no walk
+      send_alone(front_port(20, 45), item);
+      check_first(item, 13, "stack copies before the walk");
+      send_alone(front_port(21, 45), item);
+      check_first(item, 13, "stack copies alone");
+      send_alone(front_port(22, 45), item);
+      check_first(item, 13, "release record alone");
+      send_alone(from_stack(21, 1, 5, 8'h22), item);
+      check_first(item, 13, "stack descriptor, onward copy alone");
+
+      // Back-to-back descriptors: contexts of one lane reading different banks on consecutive cycles
+      for (int round = 0; round < 6; round++) begin
+        for (int i = 0; i < 2 * LANES + round; i++)
+          send(front_port(10 + (i % 5), (i % 3 == 0) ? 7 : 45));
+        wait_cycles($urandom_range(30, 10));
+      end
+      wait_idle();
+      check_counters("latency");
+    endtask
+
+    // ERRORS AND RELEASE RECORDS
+    task test_errors();
+      int pointers[$];
+      logic [51:0] bitmaps[$];
+      logic [11:0] encaps[$];
+      int good_head;
+      int stall_head;
+      int bad;
+      logic [7:0] east_mask[8];
+      logic [7:0] west_mask[8];
+      tracker item;
+
+      foreach (east_mask[s]) begin
+        east_mask[s] = 8'h03;
+        west_mask[s] = 8'hC0;
+      end
+      configure(3'd2, 6'd50, 6'd51, east_mask, west_mask);
+
+      // Good list: entries (1, 2, 50), (9), end (7)
+      pointers = '{allocate_entry(), allocate_entry(), allocate_entry()};
+      bitmaps = '{(52'(1) << 1) | (52'(1) << 2) | (52'(1) << 50), 52'(1) << 9, 52'(1) << 7};
+      encaps = '{12'h111, 12'h222, 12'h333};
+      write_chain(pointers, bitmaps, encaps);
+      good_head = pointers[0];
+
+      // End entry with no port at all
+      pointers = '{allocate_entry(), allocate_entry()};
+      bitmaps = '{52'(1) << 30, 52'(0)};
+      encaps = '{12'h444, 12'h555};
+      write_chain(pointers, bitmaps, encaps);
+      stall_head = pointers[0];
+
+      write_group(100, group_entry(8'h04, good_head, 3'd2));
+      write_group(101, group_entry(8'h05, stall_head, 3'd2));
+      write_group(102, group_entry(8'h41, good_head, 3'd2));
+
+      // List parity error at the head, and after copies
+      set_parity_inject(1);
+      bad = allocate_entry();
+      write_list(bad, make_list_entry(52'hF, 11'(good_head), 12'h666, 1'b0));
+      set_parity_inject(0);
+      write_group(103, group_entry(8'h04, bad, 3'd2));
+      write_group(104, group_entry(8'h85, bad, 3'd2));
+      pointers = '{allocate_entry(), allocate_entry()};
+      write_list(pointers[1], make_list_entry(52'h30, 11'(bad), 12'h777, 1'b0));
+      write_list(pointers[0], make_list_entry(52'h3, 11'(pointers[1]), 12'h888, 1'b0));
+      write_group(105, group_entry(8'h04, pointers[0], 3'd2));
+
+      // Group parity error
+      set_parity_inject(1);
+      write_group(106, group_entry(8'h07, good_head, 3'd2));
+      set_parity_inject(0);
+
+      // Own bit clear in the table: mismatch for stack descriptors carrying it
+      write_group(107, group_entry(8'h09, good_head, 3'd2));
+      enable(1);
+
+      // Emptied end entry after copies: 1, 2, 50, 9 then a release record
+      send_alone(front_port(100, 7), item);
+      // Ordinary walk with the last flag on port 7
+      send_alone(front_port(100, 5), item);
+      // Empty end entry
+      send_alone(front_port(101, 5), item);
+      // Stack copies then the walk
+      send_alone(front_port(102, 20), item);
+      // Stack descriptors do not suppress their source port
+      send_alone(from_stack(100, 1, 6, 8'h04), item);
+      send_alone(from_stack(102, 0, 1, 8'hFF), item);
+      // Stack descriptor carrying no own bit: onward copy alone, no mismatch
+      send_alone(from_stack(102, 1, 4, 8'hC1), item);
+      // List parity at the head, with and without stack copies, and after copies
+      send_alone(front_port(103, 5), item);
+      check_first(item, 13, "list parity at the head");
+      send_alone(front_port(104, 5), item);
+      send_alone(front_port(105, 5), item);
+      check_counters("list parity");
+      // Group parity
+      send_alone(front_port(106, 5), item);
+      check_first(item, 13, "group parity");
+      send_alone(from_stack(106, 0, 3, 8'hFF), item);
+      // Loop guard from both sides
+      send_alone(from_stack(100, 1, 2, 8'hFF), item);
+      check_first(item, 13, "loop guard");
+      send_alone(from_stack(100, 0, 2, 8'h04), item);
+      // Mismatch with an onward copy, and with none
+      send_alone(from_stack(107, 1, 6, 8'hC4), item);
+      send_alone(from_stack(107, 0, 5, 8'h04), item);
+      check_counters("single errors");
+
+      // Errors back to back on every lane
+      for (int i = 0; i < 3 * LANES; i++) begin
+        send(front_port(103 + (i % 4), 5));
+        send(from_stack(100, i % 2, 2, 8'h04));
+        send(from_stack(107, i % 2, 1, 8'h04));
+      end
+      wait_idle();
+      check_counters("errors back to back");
+
+      // A write clears one counter alone
+      reg_write_word(ERR_ADDRESS[ERR_LOOP], 32'd0);
+      check_counters("loop count cleared");
+      clear_counters();
+      check_counters("counters cleared");
+      send_alone(front_port(106, 5), item);
+      check_counters("count after clearing");
+    endtask
+
+    // CYCLIC LISTS AND THE WALK LIMIT
+    task test_walk_limit();
+      int pointers[$];
+      logic [51:0] bitmaps[$];
+      logic [11:0] encaps[$];
+      int self_loop;
+
+      configure_plain(3'd4);
+
+      // Two-entry cycle with copies
+      pointers = '{allocate_entry(), allocate_entry()};
+      bitmaps = '{52'(1) << 3, 52'(1) << 40};
+      encaps = '{12'hA01, 12'hA02};
+      write_chain(pointers, bitmaps, encaps, 0);
+      write_group(200, group_entry(8'h10, pointers[0], 3'd4));
+
+      // Three-entry cycle, one entry emptied by suppression
+      pointers = '{allocate_entry(), allocate_entry(), allocate_entry()};
+      bitmaps = '{52'(1) << 6, 52'(1) << 8, (52'(1) << 10) | (52'(1) << 6)};
+      encaps = '{12'hB01, 12'hB02, 12'hB03};
+      write_chain(pointers, bitmaps, encaps, 0);
+      write_group(201, group_entry(8'h10, pointers[0], 3'd4));
+
+      // Entry pointing at itself with no port
+      self_loop = allocate_entry();
+      write_list(self_loop, make_list_entry(52'd0, 11'(self_loop), 12'hC01, 1'b0));
+      write_group(202, group_entry(8'h10, self_loop, 3'd4));
+      enable(1);
+
+      send(front_port(200, 63));
+      send(front_port(201, 6));
+      send(front_port(202, 63));
+      send(front_port(200, 3));
+      wait_idle(40000, "cyclic walks");
+      check_counters("walk limit");
+      check_credits_home("walk limit");
+    endtask
+
+    // TABLE UPDATES AND DRAIN
+    task drain_expect(input logic expected, input string what);
+      reg_expect(STATUS, {31'd0, expected}, what);
+    endtask
+
+    task drain_wait_clear(input string what);
+      logic [31:0] status;
+      for (int i = 0; i < 20; i++) begin
+        reg_read_word(STATUS, status);
+        if (status == 0)
+          return;
+      end
+      fail($sformatf("%s: STATUS.drain stays set", what));
+    endtask
+
+    task test_updates();
+      int old_head;
+      int new_head;
+      int pointers[$];
+      logic [51:0] bitmaps[$];
+      logic [11:0] encaps[$];
+      logic [127:0] new_entry;
+      int victim;
+      int newest_old;
+      int oldest_new;
+      int long_head;
+      int short_head;
+      logic [47:0] stalled;
+      logic [47:0] second;
+      int stalled_lane;
+      int second_lane;
+      bit traffic;
+      bit paused;
+
+      configure_plain(3'd0);
+      build_list(3, 1, 3, PORTS, old_head);
+      write_group(300, group_entry(8'h01, old_head, 3'd0));
+      build_list(4, 1, 3, PORTS, short_head);
+      write_group(301, group_entry(8'h01, short_head, 3'd0));
+      enable(1);
+      keep_finished = 1;
+
+      // Group rewrite under traffic: lookups in order see the old entry, then the new one
+      traffic = 1;
+      paused = 0;
+      fork
+        begin
+          for (int i = 0; traffic; i++) begin
+            if (!paused)
+              send(front_port(300 + (i % 5 == 0), 63));
+            wait_cycles($urandom_range(3, 1));
+          end
+        end
+        begin
+          wait_cycles(40);
+          build_list(4, 1, 3, PORTS, new_head);
+          new_entry = with_parity(group_entry(8'h01, new_head, 3'd0), 1'b0);
+          model.group_other[300] = new_entry;
+          group_phase = 1;
+          widen_inflight();
+          write_group(300, new_entry);
+          model.group_other.delete(300);
+          group_phase = 2;
+          drain_wait_clear("group rewrite under traffic");
+
+          // Every lookup of the old entry finishes before the list rewrite widens the outcomes again
+          paused = 1;
+          wait_idle();
+          paused = 0;
+          wait_cycles(100);
+
+          // List entry rewrite under traffic: a walk sees the old entry or the new one
+          victim = new_head;
+          new_entry = model.list_table[victim];
+          new_entry[51:0] = {new_entry[50:0], new_entry[51]};
+          new_entry[75:64] = ~new_entry[75:64];
+          new_entry = with_parity(new_entry, 1'b0);
+          model.list_other[victim] = new_entry;
+          widen_inflight();
+          write_list(victim, new_entry);
+          model.list_other.delete(victim);
+          wait_cycles(40);
+          traffic = 0;
+        end
+      join
+      wait_idle();
+
+      newest_old = -1;
+      oldest_new = 1 << 30;
+      foreach (finished[h])
+        if (finished[h].descriptor[26:17] == 300 && finished[h].options.size() == 1) begin
+          bit saw_new;
+          bit known;
+          known = finished[h].phase != 1 || finished[h].options[0].group_choice >= 0;
+          saw_new = finished[h].phase == 2 || (finished[h].phase == 1 && finished[h].options[0].group_choice == 1);
+          if (known && !saw_new)
+            newest_old = finished[h].order > newest_old ? finished[h].order : newest_old;
+          if (known && saw_new)
+            oldest_new = finished[h].order < oldest_new ? finished[h].order : oldest_new;
+        end
+      if (newest_old > oldest_new)
+        fail($sformatf("lookup %0d saw the old group entry after lookup %0d saw the new one", newest_old,
+                       oldest_new));
+      finished.delete();
+
+      // A walk stalled by credits across a rewrite keeps drain set until its last record
+      pointers = '{allocate_entry(), allocate_entry(), allocate_entry()};
+      bitmaps = '{random_bitmap(10), random_bitmap(10), random_bitmap(10)};
+      encaps = '{12'h0D1, 12'h0D2, 12'h0D3};
+      write_chain(pointers, bitmaps, encaps);
+      long_head = pointers[0];
+      write_group(302, group_entry(8'h01, long_head, 3'd0));
+      drain_wait_clear("before the stall");
+
+      credit_hold = '1;
+      stalled = front_port(302, 63);
+      send(stalled);
+      wait_cycles(60);
+      if (!inflight.exists(stalled[47:27]) || inflight[stalled[47:27]].position != CREDITS) begin
+        fail("the long walk did not stall after 16 records");
+      end else begin
+        stalled_lane = inflight[stalled[47:27]].lane;
+
+        // Twenty copies, so that a walk of the new list also stalls on a lane of its own
+        build_list(2, 10, 10, PORTS, new_head);
+        drain_expect(1'b0, "list writes leave drain clear");
+        write_group(302, group_entry(8'h01, new_head, 3'd0));
+        drain_expect(1'b1, "drain after the rewrite of a stalled group");
+
+        // Looked up after the first write and stalled too, then a second write
+        second = front_port(302, 63);
+        send(second);
+        send(front_port(302, 63));
+        wait_cycles(40);
+        second_lane = inflight.exists(second[47:27]) ? inflight[second[47:27]].lane : -1;
+        write_group(301, group_entry(8'h01, short_head, 3'd0));
+        drain_expect(1'b1, "drain while the first walk is stalled");
+
+        if (second_lane >= 0 && second_lane != stalled_lane && inflight.exists(second[47:27])) begin
+          credit_hold[stalled_lane] = 1'b0;
+          wait_cycles(80);
+          if (inflight.exists(stalled[47:27]))
+            fail("the stalled walk did not finish after its credits came back");
+          drain_expect(1'b1, "drain extended by the second write");
+        end else begin
+          $display("note: no second walk stalls outside lane %0d, so the extension is not checked", stalled_lane);
+        end
+        drain_expect(1'b1, "drain before the last walk ends");
+        credit_hold = '0;
+        wait_idle();
+        drain_wait_clear("after the stalled walks ended");
+      end
+      credit_hold = '0;
+      wait_idle();
+      check_counters("updates");
+    endtask
+
+    // CREDITS AND THE QUEUE
+    task test_credits();
+      int head;
+      int waited;
+      int previous;
+      int in_flight_full;
+
+      configure_plain(3'd6);
+      build_list(3, 8, 8, PORTS, head);
+      write_group(400, group_entry(8'h40, head, 3'd6));
+      build_list(1, 2, 2, PORTS, head);
+      write_group(401, group_entry(8'h40, head, 3'd6));
+      enable(1);
+
+      // Starved lanes stop at exactly CREDITS records outstanding
+      probe_credits("starvation", 400, 24);
+
+      // One credit releases one record, within two edges of its sampling plus the output register
+      credit_hold = '1;
+      for (int i = 0; i < 2 * LANES; i++)
+        send(front_port(400, 63));
+      wait_cycles(150);
+      for (int round = 0; round < 2 * LANES; round++) begin
+        int lane;
+        lane = round % LANES;
+        previous = received[lane];
+        @(negedge core_clk);
+        credit_hold[lane] = 1'b0;
+        @(negedge core_clk);
+        credit_hold[lane] = 1'b1;
+        wait_cycles(20);
+        if (received[lane] != previous + 1)
+          fail($sformatf("lane %0d presents %0d records for one credit", lane, received[lane] - previous));
+        else if (record_launch_edge[lane] - credit_sample_edge[lane] > 3)
+          fail($sformatf("lane %0d record launched %0d edges after its credit was sampled", lane,
+                         record_launch_edge[lane] - credit_sample_edge[lane]));
+      end
+      credit_hold = '0;
+      wait_idle();
+
+      // Credits back in the cycle after each record, so credits and records meet
+      credit_delay_min = 0;
+      credit_delay_max = 0;
+      for (int i = 0; i < 40; i++)
+        send(front_port(400, 63));
+      wait_idle();
+      credit_delay_min = 0;
+      credit_delay_max = 2;
+      for (int i = 0; i < 40; i++)
+        send(front_port(400 + (i % 2), 63));
+      wait_idle();
+      credit_delay_min = 1;
+      credit_delay_max = 6;
+      probe_credits("after credits met records", 400, 24);
+
+      // Full queue: ready falls only after the queue, input register and contexts are full
+      credit_hold = '1;
+      for (int i = 0; i < QUEUE_DEPTH + 80; i++)
+        send(front_port(401, 63));
+      waited = 0;
+      while (waited < 60) begin
+        previous = accepted_count;
+        wait_cycles(1);
+        waited = (accepted_count == previous) ? waited + 1 : 0;
+      end
+      in_flight_full = inflight.size();
+      $display("queue full with %0d descriptors in flight", in_flight_full);
+      if (in_flight_full < QUEUE_DEPTH + 1 + LANES * CONTEXTS)
+        fail($sformatf("ready fell with only %0d descriptors in flight", in_flight_full));
+      if (qm_desc_ready !== 1'b0)
+        fail("qm_desc_ready is high with the queue full");
+      credit_hold = '0;
+      wait_idle(40000, "full queue");
+      check_counters("credits");
+    endtask
+
+    // CORE RESET
+    task test_core_reset();
+      int heads[4];
+      logic [31:0] ignored;
+      bit held_write_done;
+      logic [2:0] module_id;
+      logic [7:0] east_mask[8];
+      logic [7:0] west_mask[8];
+
+      random_config(module_id);
+      build_groups(0, 16, module_id, 4, 6);
+      for (int i = 0; i < 4; i++) begin
+        build_list(3, 8, 8, PORTS, heads[i]);
+        write_group(500 + i, group_entry(8'hFF, heads[i], module_id));
+      end
+      enable(1);
+      east_mask = model.east_mask;
+      west_mask = model.west_mask;
+
+      // Mid-traffic with two lanes starved and a queue behind them
+      credit_hold = 4'b0011;
+      for (int i = 0; i < 200; i++)
+        send(random_descriptor(0, 16));
+      wait_cycles(150);
+      if (inflight.size() == 0)
+        fail("no traffic in flight before the core reset");
+      #(period_ns * 0.37);
+      core_rst_n = 1'b0;
+      credit_hold = '0;
+
+      // A register request raised during the reset waits for its end
+      wait_cycles(3);
+      core_reset_open = 1;
+      held_write_done = 0;
+      fork
+        begin
+          reg_access(1'b1, MASK0 + 3, 32'h0000_A5C3, ignored, 2000);
+          held_write_done = 1;
+        end
+      join_none
+      wait_cycles(40);
+      #(period_ns * 0.61);
+      core_rst_n = 1'b1;
+
+      // A descriptor offered from the first cycle after the reset ends, held off while disabled
+      @(posedge core_clk);
+      send(front_port(500, 63));
+      wait (held_write_done);
+      core_reset_open = 0;
+      if (pending.size() != 1)
+        fail("a descriptor was accepted with CTRL.enable 0 after the core reset");
+
+      // Registers are back at their reset values, the open write made after the reset
+      reg_expect(MASK0 + 3, 32'h0000_A5C3, "write held across the core reset");
+      reg_expect(CTRL, 32'd0, "CTRL after core reset");
+      reg_expect(MODULE, 32'd0, "MODULE after core reset");
+      reg_expect(STACK_PORTS, 32'h3F3F, "STACK_PORTS after core reset");
+      reg_expect(STATUS, 32'd0, "STATUS after core reset");
+      for (int s = 0; s < 8; s++)
+        if (s != 3)
+          reg_expect(MASK0 + 10'(s), 32'd0, "MASK after core reset");
+      for (int w = 0; w < 4; w++)
+        reg_expect(STAGE0 + 10'(w), 32'd0, "staging after core reset");
+      check_counters("after core reset");
+
+      // Tables keep their contents
+      expect_table(0, 500, "group table across the core reset");
+      expect_table(1, heads[1], "list across the core reset");
+
+      // Reconfigured and enabled: the waiting descriptor goes first, credits reloaded
+      configure(module_id, 6'd50, 6'd51, east_mask, west_mask);
+      enable(1);
+      wait_idle();
+      probe_credits("credits reloaded by the core reset", 501, 24);
+      for (int i = 0; i < 60; i++)
+        send(random_descriptor(0, 16));
+      wait_idle();
+      check_counters("traffic after core reset");
+    endtask
+
+    // CFG RESET
+    task test_cfg_reset();
+      logic [31:0] observed;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [127:0] old_entry;
+      logic [127:0] new_entry;
+      logic [127:0] entry;
+      logic [2:0] module_id;
+      int head;
+      bit traffic;
+
+      random_config(module_id);
+      module_id = 3'd2;
+      configure(module_id, 6'd50, 6'd51, model.east_mask, model.west_mask);
+      build_groups(0, 16, module_id, 3, 4);
+      build_list(2, 1, 3, PORTS, head);
+      write_group(600, group_entry(8'hFF, head, module_id));
+      enable(1);
+      traffic = 1;
+
+      // Traffic never uses source module 5, whose masks are rewritten below
+      fork
+        begin
+          while (traffic) begin
+            case ($urandom_range(2))
+              0: send(front_port($urandom_range(15), $urandom_range(51)));
+              1: send(from_stack($urandom_range(15), 1, 1, 8'($urandom)));
+              default: send(from_stack($urandom_range(15), 0, 3, 8'($urandom)));
+            endcase
+            wait_cycles($urandom_range(4));
+          end
+        end
+        begin
+          // Register writes cut at every point of the handshake
+          for (int offset = 0; offset < 10; offset++) begin
+            old_value = {16'd0, 16'($urandom)};
+            new_value = old_value ^ 32'h0000_FFFF;
+            reg_write_word(MASK0 + 5, old_value);
+            cut_request(1'b1, MASK0 + 5, new_value, offset, 0.5 + $urandom_range(17));
+
+            // An access in the first cycle after the reset ends
+            reg_read_word(MASK0 + 5, observed);
+            if (observed !== old_value && observed !== new_value)
+              fail($sformatf("MASK5 reads 0x%08h after a cut write, neither 0x%08h nor 0x%08h", observed, old_value,
+                             new_value));
+            model.east_mask[5] = observed[7:0];
+            model.west_mask[5] = observed[15:8];
+            reg_expect(CTRL, 32'h0000_0001, "CTRL after a cfg reset");
+            reg_expect(MODULE, {29'd0, module_id}, "MODULE after a cfg reset");
+            reg_expect(MASK0 + 4, {16'd0, model.west_mask[4], model.east_mask[4]}, "MASK4 after a cfg reset");
+          end
+
+          // A table command cut by the reset is made whole or not at all
+          for (int offset = 0; offset < 8; offset += 2) begin
+            old_entry = model.group_table[600];
+            build_list(2, 1, 3, PORTS, head);
+            new_entry = with_parity(group_entry(8'hFF, head, module_id), 1'b0);
+            write_stage(new_entry);
+            cut_request(1'b1, COMMAND, {14'd0, 1'b0, 1'b0, 5'd0, 11'd600}, offset + 3, 0.5 + $urandom_range(17));
+            read_table(0, 600, entry);
+            if (entry !== old_entry && entry !== new_entry)
+              fail($sformatf("group 600 reads %032h after a cut command", entry));
+            model.group_table[600] = entry;
+            expect_table(0, 0, "group 0 after a cut command");
+            for (int i = 0; i < 6; i++)
+              send(front_port(600, 63));
+          end
+
+          // Read cut by the reset
+          cut_request(1'b0, MODULE, 32'hFFFF_FFFF, 2, 5.5);
+          reg_expect(MODULE, {29'd0, module_id}, "MODULE after a cut read");
+          traffic = 0;
+        end
+      join
+      wait_idle();
+      check_counters("cfg reset");
+    endtask
+
+    task cut_request(input bit write, input logic [9:0] address, input logic [31:0] data,
+                     input int cycles, input real extra_ns);
+      @(negedge cfg_clk);
+      reg_req = 1'b1;
+      reg_write = write;
+      reg_addr = address;
+      reg_wdata = data;
+      repeat (cycles) @(posedge cfg_clk);
+      #(extra_ns);
+
+      // The requester is reset with the port, and its bus goes to random values
+      cfg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      reg_write = 1'($urandom);
+      reg_addr = 10'($urandom);
+      reg_wdata = $urandom;
+      repeat (4) @(posedge cfg_clk);
+      #(CFG_PERIOD_NS * 0.4);
+      cfg_rst_n = 1'b1;
+    endtask
+
+    // SUSTAINED WORKLOAD
+    task test_workload();
+      int groups;
+      int head;
+      int length;
+      int total_entries;
+      int total_copies;
+      int window_start;
+      real start_ns;
+      real end_ns;
+      longint milli;
+
+      configure_plain(3'd0);
+      groups = 24;
+      total_entries = 0;
+      total_copies = 0;
+      for (int g = 0; g < groups; g++) begin
+        int pointers[$];
+        logic [51:0] bitmaps[$];
+        logic [11:0] encaps[$];
+        length = 2 + (g % 5);
+        for (int i = 0; i < length; i++) begin
+          pointers.push_back(allocate_entry());
+          bitmaps.push_back(random_bitmap(1 + ((g + i) % 3), 48));
+          encaps.push_back(12'($urandom));
+          total_copies += 1 + ((g + i) % 3);
+        end
+        total_entries += length;
+        write_chain(pointers, bitmaps, encaps);
+        write_group(g, group_entry(8'h01, pointers[0], 3'd0));
+      end
+      $display("workload lists: %0d groups, %0d entries, %0d copies", groups, total_entries, total_copies);
+      credit_delay_min = 1;
+      credit_delay_max = 6;
+      enable(1);
+
+      // The queue manager keeps qm_desc_valid high throughout
+      fork
+        begin
+          for (int i = 0; i < 1400; i++) begin
+            while (pending.size() > 16)
+              @(posedge core_clk);
+            send(front_port($urandom_range(groups - 1), 49));
+          end
+        end
+        begin
+          wait_cycles(300);
+          window_records = 0;
+          window_cycles = 0;
+          start_ns = $realtime;
+          window_open = 1;
+          wait_cycles(1500);
+          window_open = 0;
+          end_ns = $realtime;
+          if (pending.size() == 0)
+            fail("the descriptor supply ran dry inside the window");
+        end
+      join
+      wait_idle(40000, "workload");
+
+      milli = (window_records * 1000) / window_cycles;
+      $display("FIGURE window_start_ns %0.1f", start_ns);
+      $display("FIGURE window_end_ns %0.1f", end_ns);
+      $display("FIGURE copies_per_cycle %0d.%03d", milli / 1000, milli % 1000);
+      $display("workload: %0d records in %0d cycles, %0d descriptors", window_records, window_cycles,
+               accepted_count);
+      check_counters("workload");
+    endtask
+
+  endclass
+
+  // SEQUENCE
+  test_suite suite;
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    judging = 0;
+    sending = 1;
+    accepted_count = 0;
+    completed_count = 0;
+    next_handle = 21'(1000);
+    keep_finished = 0;
+    group_phase = 0;
+    enable_off = 1;
+    enable_on = 0;
+    parity_inject = 0;
+    idle_cycles = 0;
+    reset_edges = 0;
+    cfg_reset_edges = 0;
+    core_reset_open = 0;
+    window_open = 0;
+    window_records = 0;
+    window_cycles = 0;
+    previous_ack = 0;
+    previous_rdata = 0;
+    credit_hold = '0;
+    credit_delay_min = 1;
+    credit_delay_max = 6;
+    foreach (entry_used[i])
+      entry_used[i] = 0;
+    foreach (expected_errors[k])
+      expected_errors[k] = 0;
+    foreach (stage_shadow[w])
+      stage_shadow[w] = '0;
+    model = new();
+    suite = new();
+
+    qm_desc_valid = 1'b0;
+    qm_desc_data = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed))
+        void'($urandom(seed));
+    end
+
+    // Both resets together at the start
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    #1;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (8) @(posedge cfg_clk);
+    judging = 1;
+    #(period_ns * 0.3);
+    core_rst_n = 1'b1;
+    #(CFG_PERIOD_NS * 0.45);
+    cfg_rst_n = 1'b1;
+    repeat (4) @(posedge cfg_clk);
+
+    case (test_name)
+      "registers": suite.test_registers();
+      "descriptors": suite.test_descriptors();
+      "latency": suite.test_latency();
+      "errors": suite.test_errors();
+      "walk_limit": suite.test_walk_limit();
+      "updates": suite.test_updates();
+      "credits": suite.test_credits();
+      "core_reset": suite.test_core_reset();
+      "cfg_reset": suite.test_cfg_reset();
+      "workload": suite.test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Every accepted descriptor completed, every credit back
+    suite.wait_idle();
+    suite.check_credits_home("end of run");
+    if (qm_errors != 0)
+      errors += qm_errors;
+    $display("%s: %0d descriptors accepted, %0d completed, %0d cycles", test_name, accepted_count,
+             completed_count, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule

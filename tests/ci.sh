@@ -1,0 +1,34 @@
+#!/bin/bash
+# Landing checks: sign-off's function group, the flow through placement, the early constraint check and the floorplan check.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL"
+  fi
+}
+
+step function signoff run signoff/mre.toml --only lock,design,bench,mutants --out build/ci/function
+step flow make place
+step early signoff run signoff/mre.toml --early build/mre/4_place.odb --out build/ci/early
+step floorplan make check_floorplan
+step floorplan_case make check_floorplan_case
+
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
