@@ -6,7 +6,7 @@ from the queue manager, looks up the group, splits the stack's modules between
 the two ring directions, walks this module's port list and returns one 40-bit
 copy record per copy on ``LANES`` credit-based enqueue lanes. This page is the
 behaviour seen at the ports and registers, and the testbench is written from
-it. ``LANES`` is 4.
+it. ``LANES`` is 5.
 
 Ports
 -----

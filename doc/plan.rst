@@ -31,7 +31,7 @@ Names
    * - resets
      - ``core_rst_n``, ``cfg_rst_n``
    * - sizing parameter
-     - ``LANES`` = 4 (3 to 5 accepted), four list contexts per lane
+     - ``LANES`` = 5 (3 to 5 accepted), four list contexts per lane
 
 Pipeline
 --------
@@ -275,4 +275,107 @@ and ``B_DLY`` high, and hold MEN low while ``scan_en`` is high. The read data
 is the macro's ``DOUT``, which holds its value until the next read, and is
 captured by the user in a register next to the macro. The 2P macros write on
 port A and read on port B. The clock gate is ``sg13g2_slgcp_1`` with
-``test_enable`` on its SCE pin.
+``test_enable`` on its SCE pin. Clock gates sit on each walker context's
+registers, the entry buffers, the four staging words, the group table's
+two capture registers, the queue's output register and the dispatch skid
+buffer. The capture registers are gated rather than given a hold
+multiplexer, to keep the read path free of logic.
+
+Walker lanes
+------------
+
+Each lane keeps one request register, loaded with a new work item's head at
+E3 or a successor's next pointer at E7, and picks among its contexts round
+robin. A request that loses bank arbitration is not held: its context goes
+back among the candidates and the lane asks again the next cycle, possibly
+for another context. Each context owns one entry buffer and has at most one
+request in flight, and it may request only while its buffer is empty or being
+emptied, so a returning entry always has room. The expander serves waiting
+buffers round robin and takes a returning entry straight from the E7 register
+when none waits. Every entry is stored with its next port already encoded, so
+the output register loads without a priority encoder in front of it.
+
+Stack copies and release records from the contexts go ahead of the expander,
+so a descriptor's stack copies always leave before its local copies. A
+context is freed for a new work item once its final entry has entered the
+expander and its stack copies have left. The expander keeps that descriptor's
+handle and generation, and counts in the drain status until the last record
+is in the output register.
+
+We set ``LANES`` to 5. At four lanes the workload measured 3.945 copies per
+cycle: about 28% of list requests lose bank arbitration, and new head
+entries leave a context waiting, so about 1% of lane cycles stay idle, and
+four lanes can never exceed 4.0. At five lanes the workload measured 4.870,
+for 32,629 cells without buffers against 27,990 at four.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 at 50% starting utilization, counted as
+(standard cells + macros) / core area when the floorplan is made. The core's
+width and height come from the synthesized area until RTL freeze, when they
+are written into the flow's settings. At four lanes, 1.955 mm2 of macros and
+0.481 mm2 of cells gave a core of 2792.16 x 1746.36 um.
+
+- Each column stacks six 512x64 macros (784.48 x 191.34 um) as pairs whose
+  pinless edges face each other across a 7.56 um gap, which a hard blockage
+  fills. Every pin edge faces one of three channels of 90 um: ch1 (group
+  table), ch2 (banks 0 and 2) and ch3 (banks 1 and 3). The macro under a
+  channel is mirrored (MX, pins up) and the one over it upright (R0, pins
+  down). The column is about 1.43 mm tall and is centred, so rows run along
+  the core's north and south edges.
+- The spine between the columns is about 1.22 mm wide and runs to the south
+  edge. The two queue macros sit in its north part, pin edges facing across a
+  40 um channel.
+- Rows are cut 7.56 um around every macro, and soft blockages keep the last
+  30 um of each channel mouth for the wires that leave it.
+- Every SRAM read is captured by a register in the first rows in front of its
+  DOUT pin, and every ``qm_`` port has its register in the first five rows
+  under its pin. The flow holds these flops there through global placement.
+- Pins: ``qm_`` on the south edge, centred on the spine, in the queue
+  manager's order (valid, ready, descriptor bits 0 to 47, then the enqueue
+  lanes bit-interleaved, bit 0 of every lane first, then the lanes' valid
+  and credit bits) at a 3.84 um pitch on Metal4; ``reg_`` on the north edge;
+  clocks, resets and scan on the west edge at the height of the channel that
+  carries them (``core_clk`` at ch2, ``cfg_clk`` above the west column).
+- Signals route on Metal2 to Metal5. Metal1 carries the rails, Metal5 the
+  east-west straps and TopMetal1 the north-south straps that are the block's
+  supply pins. TopMetal2 belongs to the chip.
+
+Clocks, scan and power
+----------------------
+
+- ``core_clk`` enters on the west edge at ch2 and ``cfg_clk`` near the
+  north-west corner. The trees keep IHP's fanout limit of 8. The SRAM clock
+  pins are taken one or two buffer levels above the register tree's leaves,
+  so they see the clock 0.15 to 0.3 ns early by design.
+- Full scan: every flop is replaced by its scan twin before the power grid
+  and stitched by location after global placement into eight chains, chains
+  0 to 6 on ``core_clk`` (about 900 flops each at five lanes) and chain 7 on
+  ``cfg_clk``. No chain ends on a synchronizer's first stage. ``test_mode``
+  bypasses the reset synchronizers, the clock gates' test enable is
+  ``scan_en``, and MEN is held low while ``scan_en`` is high.
+- Grid: Metal1 followpins, Metal5 straps 2 um wide at a 105.84 um pitch over
+  the rows, Metal5 straps 3 um wide at a 25.2 um pitch over the macros'
+  Metal4 supply pins, and TopMetal1 straps 6 um wide at a 100.8 um pitch.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - ``qm_`` inputs and outputs
+     - 3.3 ns outside, so 5.15 ns inside at 8.70 ns and 4.78 ns at 8.33 ns
+   * - ``reg_`` inputs and outputs
+     - 9 ns outside of 20 ns
+   * - scan and other ports, shift and capture
+     - 25% of the 40 ns period outside
+   * - crossings and reset inputs
+     - ``set_max_delay 8`` with ``set_false_path -hold``
+   * - SRAM read into its capture register
+     - 8.33 - 0.25 - 6.73 x 1.05 = 1.01 ns for wire, setup and OCV, plus the early SRAM clock
+   * - bank allocation and address drive (E4)
+     - one cycle less MEN setup (up to 0.97 ns) and the early SRAM clock

@@ -1,0 +1,37 @@
+Runs
+====
+
+Each run that decided something has a record in its own folder, with its
+layout picture where one was taken. Timing is at the slow corner with 5%
+derates; before the clock tree, clocks are ideal and hold is not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS 8.70 / 8.33 (ns)
+     - TNS 8.70 / 8.33 (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (mm2)
+   * - r01-place-first
+     - 739df90
+     - placement
+     - -0.457 / -0.827
+     - -0.914 / -5.379
+     - not judged
+     - not run
+     - not run
+     - 0.481 (synthesis)
+   * - r02-place-repair
+     - 364b18a (RTL of 739df90)
+     - placement
+     - +0.150 / -0.220
+     - 0 / -3.726
+     - not judged
+     - not run
+     - not run
+     - 0.481 (synthesis)

@@ -1,0 +1,61 @@
+# Ravine MRE: multicast replication engine
+
+The multicast replication engine (`mre`) of a stackable Ethernet switch chip
+takes 48-bit multicast descriptors from the queue manager, looks the group up
+in a stack-wide table of 1,024 groups, splits the stack's modules between the
+two ring directions, walks this module's port lists and returns one 40-bit
+copy record per copy on five credit-based enqueue lanes. It is one flat block
+in IHP SG13G2 with 14 SRAM macros, built by the project's own Yosys and
+OpenROAD flow at 115 MHz, with a 120 MHz revision planned as a timing ECO on
+the routed database.
+
+![Placed block, run r02](runs/r02-place-repair/layout.png)
+
+The block is **not signed off**. The flow reaches placement; clock tree,
+routing, GDS and a full sign-off run are open.
+
+## Targets and results
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| core_clk, slow corner, 5% OCV | 8.70 ns | placed WNS +0.150 ns (ideal clocks, LANES = 4) | r02 |
+| core_clk after the ECO | 8.33 ns | placed WNS -0.220 ns (ideal clocks, LANES = 4) | r02 |
+| cfg_clk | 20 ns | met at placement | r02 |
+| throughput, workload conditions | 4.0 copies per cycle | 4.870 at LANES = 5 (3.945 at LANES = 4) | sign-off bench run, commit 364b18a |
+| first copy after acceptance | 13 cycles | E8, E12 with an emptied head entry | `latency` bench run |
+| successor request | 5 cycles | 4 | `latency` bench run |
+| cells | about 30,000 | 32,629 without buffers, 39,940 with them (LANES = 5) | synthesis, commit 364b18a |
+| outline | rectangle 1.6:1, 50% starting utilization | 2792.16 x 1746.36 um core (LANES = 4) | r01 |
+| static IR drop | 3% per rail | not measured | |
+| hold at the fast corner | met | not judged before the clock tree | |
+
+## Use
+
+The project needs the installed `signoff` command (the project's sign-off),
+Yosys with read_slang, OpenROAD, Verilator and the IHP SG13G2 PDK. The test
+command, which CI runs, is
+
+    make ci
+
+It runs `signoff run signoff/mre.toml --only lock,design,bench,mutants`, the
+flow through placement (`make place`), `signoff run --early` on the placed
+database and the floorplan check with its failing case, and ends with a line
+`N passed, N failed`. Flow stages: `make synth`, `make floorplan`,
+`make pdn`, `make place`; databases go to `build/mre/`.
+
+## Documents
+
+- `doc/plan.rst`: the specification's plan, pipeline, units, floorplan and
+  clocking.
+- `doc/interface.rst`: ports, records, registers, tables and resets, written
+  to verify from.
+- `doc/design_review.rst`: the review's findings and the runs that cover them.
+- `runs/runs.rst`: the table of runs and a record of each.
+
+## Open
+
+- Clock tree, routing, GDS, hand-off views and a full `signoff run`.
+- The 120 MHz timing ECO.
+- Static IR drop, power and hold, which need the routed database.
+- Six mutants survive (four of 30 drawn over all modules, two of 20 in
+  control logic), inside the bars; better tests for them are still to come.
