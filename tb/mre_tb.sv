@@ -1132,6 +1132,18 @@ module mre_tb;
       wait_idle(40000, "cyclic walks");
       check_counters("walk limit");
       check_credits_home("walk limit");
+
+      // A cyclic walk in every lane and context at once, over all four banks
+      pointers = '{allocate_entry(0), allocate_entry(1), allocate_entry(2), allocate_entry(3)};
+      bitmaps = '{52'(1) << 12, 52'd0, 52'd0, (52'(1) << 12) | (52'(1) << 31)};
+      encaps = '{12'hD01, 12'hD02, 12'hD03, 12'hD04};
+      write_chain(pointers, bitmaps, encaps, 0);
+      write_group(203, group_entry(8'h10, pointers[0], 3'd4));
+      for (int i = 0; i < LANES * CONTEXTS; i++)
+        send(front_port(203, (i % 3 == 0) ? 12 : 63));
+      wait_idle(60000, "cyclic walks in every context");
+      check_counters("walk limit in every context");
+      check_credits_home("walk limit in every context");
     endtask
 
     // TABLE UPDATES AND DRAIN
@@ -1288,7 +1300,171 @@ module mre_tb;
       end
       credit_hold = '0;
       wait_idle();
+
+      // Drain against walks looked up before a write, with later descriptors streaming or held behind the
+      // lanes. Two writes of each kind, so that both generations are the old one once.
+      build_list(2, 20, 20, PORTS, long_head);
+      write_group(310, group_entry(8'h01, long_head, 3'd0));
+      write_group(311, group_entry(8'h00, long_head, 3'd0));
+      write_group(312, group_entry(8'h00, long_head, 3'd0));
+      build_list(4, 30, 30, PORTS, long_head);
+      write_group(313, group_entry(8'h01, long_head, 3'd0));
+      drain_wait_clear("before the drain rounds");
+      drain_behind_stream("first stream round");
+      drain_behind_lanes("first held round");
+      drain_behind_lanes("second held round");
+      drain_behind_stream("second stream round");
       check_counters("updates");
+    endtask
+
+    task wait_done(input logic [20:0] handles[$], input int timeout, input string what);
+      int waited;
+      bit open;
+      waited = 0;
+      do begin
+        open = 0;
+        foreach (handles[i])
+          if (inflight.exists(handles[i]))
+            open = 1;
+        if (open) begin
+          @(posedge core_clk);
+          waited++;
+        end
+      end while (open && waited < timeout);
+      if (open)
+        fail($sformatf("%s: walks did not end within %0d cycles", what, timeout));
+    endtask
+
+    // One stalled walk of group 310 per lane, looked up before a write of group 312
+    task stall_before_write(input string what, output logic [20:0] handles[$]);
+      logic [47:0] descriptor;
+      handles.delete();
+      wait_idle();
+      credit_hold = '1;
+      for (int l = 0; l < LANES; l++) begin
+        descriptor = front_port(310, 63);
+        handles.push_back(descriptor[47:27]);
+        send(descriptor);
+      end
+      wait_cycles(60);
+      foreach (handles[i])
+        if (!inflight.exists(handles[i]))
+          fail($sformatf("%s: the walk of handle %0d ended before the write", what, handles[i]));
+      write_group(312, model.group_table[312]);
+      drain_expect(1'b1, {what, ": drain while walks looked up before the write are held"});
+    endtask
+
+    // Release records stream behind the old walks, so work is handed to the lanes in every cycle.
+    task drain_behind_stream(input string what);
+      logic [20:0] old_handles[$];
+      stall_before_write(what, old_handles);
+      for (int i = 0; i < 600; i++)
+        send(front_port(311, 63));
+      credit_hold = '0;
+      wait_done(old_handles, 2000, what);
+      wait_cycles(8);
+      drain_expect(1'b0, {what, ": drain after the last old walk, with later descriptors streaming"});
+      if (pending.size() == 0)
+        fail($sformatf("%s: the stream ran dry before STATUS was read", what));
+      wait_idle();
+    endtask
+
+    // Long walks looked up after the write fill every free context, and more of them wait in front.
+    task drain_behind_lanes(input string what);
+      logic [20:0] old_handles[$];
+      logic [20:0] held[$];
+      logic [20:0] others[$];
+      int held_lane;
+      stall_before_write(what, old_handles);
+      for (int i = 0; i < LANES * CONTEXTS + 15; i++)
+        send(front_port(313, 63));
+      wait_cycles(80);
+      drain_expect(1'b1, {what, ": drain while old walks are held and later descriptors wait"});
+
+      // Every old walk but those of one lane ends
+      held_lane = inflight.exists(old_handles[0]) ? inflight[old_handles[0]].lane : 0;
+      foreach (old_handles[i])
+        if (inflight.exists(old_handles[i]) && inflight[old_handles[i]].lane == held_lane)
+          held.push_back(old_handles[i]);
+        else
+          others.push_back(old_handles[i]);
+      credit_hold = LANES'(1) << held_lane;
+      wait_done(others, 2000, what);
+      credit_hold = '1;
+      drain_expect(1'b1, {what, ": drain while one lane's old walk is held"});
+
+      // The last old walk ends while the later descriptors are held
+      credit_hold = ~(LANES'(1) << held_lane);
+      wait_done(held, 2000, what);
+      credit_hold = '1;
+      wait_cycles(8);
+      drain_expect(1'b0, {what, ": drain after the last old walk, with later descriptors held behind the lanes"});
+      if (inflight.size() <= LANES * CONTEXTS)
+        fail($sformatf("%s: no later descriptor waits in front of the lanes", what));
+      credit_hold = '0;
+      wait_idle();
+    endtask
+
+    // Stack copies held by a credit stall in each context of every lane. Earlier walks on the lane spend its
+    // credits exactly and then read a long run of entries without copies, so the held descriptor's only entry
+    // reaches an idle expander while its stack copies still wait. More work arrives while those walks read on.
+    task stack_copies_stalled();
+      logic [7:0] east_mask[8];
+      logic [7:0] west_mask[8];
+      int first_copies[4];
+      int group_by_copies[int];
+      int pointers[$];
+      logic [51:0] bitmaps[$];
+      logic [11:0] encaps[$];
+      int head;
+      int copies;
+
+      foreach (east_mask[s]) begin
+        east_mask[s] = 8'h01;
+        west_mask[s] = 8'h02;
+      end
+      configure(3'd6, 6'd50, 6'd51, east_mask, west_mask);
+      build_list(1, 3, 3, PORTS, head);
+      write_group(410, group_entry(8'h43, head, 3'd6));
+
+      // First entries of 16, 8, 6 and 5 copies, sharing a tail of a hundred entries without copies
+      for (int i = 0; i < 101; i++) begin
+        pointers.push_back(allocate_entry());
+        bitmaps.push_back((i == 100) ? random_bitmap(1) : 52'd0);
+        encaps.push_back(12'h0E0);
+      end
+      write_chain(pointers, bitmaps, encaps);
+      first_copies = '{16, 8, 6, 5};
+      for (int g = 0; g < 4; g++) begin
+        head = allocate_entry();
+        write_list(head, make_list_entry(random_bitmap(first_copies[g]), 11'(pointers[0]), 12'h0E1 + 12'(g), 1'b0));
+        write_group(411 + g, group_entry(8'h40, head, 3'd6));
+        group_by_copies[first_copies[g]] = 411 + g;
+      end
+
+      // Contexts below the held one are busy with walks that spent CREDITS records between them
+      for (int busy = 1; busy < CONTEXTS; busy++) begin
+        wait_idle();
+        check_credits_home("before stack copies were held");
+        credit_hold = '1;
+        for (int i = 0; i < busy * LANES; i++) begin
+          copies = CREDITS / busy + ((i / LANES) < (CREDITS % busy) ? 1 : 0);
+          send(front_port(group_by_copies[copies], 63));
+        end
+        wait_cycles(30);
+        for (int l = 0; l < LANES; l++)
+          send(front_port(410, 63));
+        wait_cycles(120);
+        credit_hold = '0;
+        wait_cycles(20);
+        for (int i = 0; i < 2 * LANES; i++)
+          send(front_port(410, 63));
+      end
+      wait_idle();
+
+      // Every context is free again, so a group write drains at once
+      write_group(410, model.group_table[410]);
+      drain_wait_clear("after stack copies were held in every context");
     endtask
 
     // CREDITS AND THE QUEUE
@@ -1345,6 +1521,8 @@ module mre_tb;
       credit_delay_min = 1;
       credit_delay_max = 6;
       probe_credits("after credits met records", 400, 24);
+
+      stack_copies_stalled();
 
       // Full queue: ready falls only after the queue, input register and contexts are full
       credit_hold = '1;

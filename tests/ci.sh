@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: sign-off's function group, the flow through placement, the early constraint check and the floorplan check.
+# Landing checks: sign-off's function group, the four-state check, the flow through placement, the early constraint check and the floorplan check.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -22,6 +22,7 @@ step() {
 }
 
 step function signoff run signoff/mre.toml --only lock,design,bench,mutants --out build/ci/function
+step xcheck tests/xcheck/run.sh build/ci/xcheck
 step flow make place
 step early signoff run signoff/mre.toml --early build/mre/4_place.odb --out build/ci/early
 step floorplan make check_floorplan
