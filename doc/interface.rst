@@ -471,10 +471,10 @@ Updates and drain
 Software builds a new list in free entries and then rewrites the group entry,
 so a walk sees the old list or the new one. ``STATUS.drain`` is set by a
 group-table write. It clears once every descriptor looked up before that write
-has sent its last record. A further group-table write while it is set extends
-the wait to descriptors looked up before the later write, and the bit may stay
-set a few cycles longer than that. Old entries may be freed only once it reads
-0. A credit stall can hold a walk for any time, so no fixed wait is safe.
+has sent its last record, and a ``STATUS`` read started 8 ``core_clk`` cycles
+after that last record returns 0. A further group-table write while it is set
+extends the wait to descriptors looked up before the later write. Old entries
+may be freed only once it reads 0. A credit stall can hold a walk for any time, so no fixed wait is safe.
 
 Requests that meet
 ------------------

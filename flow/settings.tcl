@@ -105,6 +105,8 @@ set macro_strap_offset 10.0
 # The queue manager's port registers sit in rows along the south edge under
 # their pins: 16.8 um scan flops against a 3.84 um pin pitch need five rows.
 set port_register_rows 5
+# SRAM capture registers, 16.8 um wide, face DOUT pins about 12 um apart.
+set capture_register_rows 2
 # Cells grow by 15 to 20% through repair and the clock tree, so the target
 # leaves the spine near 65% after them.
 set place_density 0.55

@@ -59,25 +59,72 @@ foreach bterm [$block getBTerms] {
 }
 
 # The flops go under their pins, west to east, dealt over a few rows so that
-# each row holds one flop for every few pins. They stay fixed through global
-# placement and are legalized with the rest.
+# each row holds one flop for every few pins. Like the capture registers
+# below, they stay fixed through global placement and are legalized with the
+# rest.
 set core [$block getCoreArea]
 set site_dbu [expr {round($site_width * $dbu)}]
 set row_dbu [expr {round($row_height * $dbu)}]
+set held_flops {}
 set row 0
 foreach entry [lsort -integer -index 0 $port_flops] {
   lassign $entry pin_x inst
   set x [expr {($pin_x - [[$inst getMaster] getWidth] / 2) / $site_dbu * $site_dbu}]
   $inst setLocation $x [expr {[$core yMin] + $row * $row_dbu}]
   $inst setPlacementStatus FIRM
+  lappend held_flops $inst
   set row [expr {($row + 1) % $port_register_rows}]
 }
+
+# SRAM CAPTURE REGISTERS
+# Every read is captured at the macro's pin edge with no logic in that cycle,
+# so the flop that each DOUT bit drives goes in the first rows of the channel
+# in front of that pin. Global placement would otherwise pull it toward the
+# spine, where its outputs go.
+set capture_count 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  set pins_up [expr {[$inst getOrient] eq "MX"}]
+  set row 0
+  foreach iterm [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} [$inst getITerms]] {
+    if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set flops [lsearch -all -inline -not -exact [lsort -unique [flops_behind [$iterm getNet] 0]] $inst]
+    if {[llength [[$iterm getNet] getITerms]] == 1 && [llength [[$iterm getNet] getBTerms]] == 0} {
+      continue
+    }
+    if {[llength $flops] != 1} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] drives [llength $flops] flops, not one capture register"
+    }
+    set flop [lindex $flops 0]
+    set pin_x [lindex [$iterm getAvgXY] 1]
+    set x [expr {($pin_x - [[$flop getMaster] getWidth] / 2) / $site_dbu * $site_dbu}]
+    # First whole row clear of the macro's halo, on the pin side.
+    if {$pins_up} {
+      set edge [expr {[$macro_box yMax] + round($macro_halo * $dbu)}]
+      set y [expr {[$core yMin] + (($edge - [$core yMin] + $row_dbu - 1) / $row_dbu + $row) * $row_dbu}]
+    } else {
+      set edge [expr {[$macro_box yMin] - round($macro_halo * $dbu)}]
+      set y [expr {[$core yMin] + (($edge - [$core yMin]) / $row_dbu - 1 - $row) * $row_dbu}]
+    }
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    lappend held_flops $flop
+    incr capture_count
+    set row [expr {($row + 1) % $capture_register_rows}]
+  }
+}
+puts "held [llength $port_flops] port registers and $capture_count capture registers at their pins"
 
 # GLOBAL PLACEMENT
 global_placement -density $place_density {*}$global_placement_options
 
-foreach entry $port_flops {
-  [lindex $entry 1] setPlacementStatus PLACED
+foreach inst $held_flops {
+  $inst setPlacementStatus PLACED
 }
 
 # SCAN CHAINS
