@@ -100,7 +100,7 @@ clean:
 # PICTURES
 # A small picture of a stage's database for the run records:
 # make -f flow/Makefile picture STAGE=4_place PICTURE_FILE=runs/NAME/layout.png
-PICTURE_RESOLUTION ?= 4.0
+PICTURE_RESOLUTION ?= 3.0
 picture: $(BUILD)/$(STAGE).odb
 	cd $(ROOT) && PICTURE_DESIGN=$< PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_FILE=$(abspath $(PICTURE_FILE)) \
 	  $(OPENROAD) $(SCRIPTS)/picture.tcl

@@ -35,3 +35,12 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - not run
      - not run
      - 0.481 (synthesis)
+   * - r03-place-lanes5
+     - 364b18a
+     - placement
+     - +0.115 / -0.255
+     - 0 / -7.073
+     - not judged
+     - not run
+     - not run
+     - 0.613 (synthesis)

@@ -43,3 +43,6 @@ their macros' pins (r03).
 Also seen here: the crossing constraints named the synchronizer instances
 wrongly and matched nothing, which made a crossing path the worst one
 (-1.28 ns) in an earlier trial. The names were corrected before this run.
+
+The picture is of this run's placed database (make -f flow/Makefile picture,
+3 um per pixel, supply nets hidden).

@@ -36,3 +36,6 @@ Placed WNS at 8.33 ns is within 5% of the period (0.42 ns), which the plan
 asks of the RTL's depth. Hold is not judged before the clock tree.
 
 Not checked in this run: global routing, congestion and hold.
+
+No layout picture was kept: the database was overwritten by r03 before the
+picture script existed.

@@ -9,7 +9,7 @@ in IHP SG13G2 with 14 SRAM macros, built by the project's own Yosys and
 OpenROAD flow at 115 MHz, with a 120 MHz revision planned as a timing ECO on
 the routed database.
 
-![Placed block, run r02](runs/r02-place-repair/layout.png)
+![Placed block, run r03](runs/r03-place-lanes5/layout.png)
 
 The block is **not signed off**. The flow reaches placement; clock tree,
 routing, GDS and a full sign-off run are open.
@@ -18,14 +18,14 @@ routing, GDS and a full sign-off run are open.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk, slow corner, 5% OCV | 8.70 ns | placed WNS +0.150 ns (ideal clocks, LANES = 4) | r02 |
-| core_clk after the ECO | 8.33 ns | placed WNS -0.220 ns (ideal clocks, LANES = 4) | r02 |
-| cfg_clk | 20 ns | met at placement | r02 |
-| throughput, workload conditions | 4.0 copies per cycle | 4.870 at LANES = 5 (3.945 at LANES = 4) | sign-off bench run, commit 364b18a |
+| core_clk, slow corner, 5% OCV | 8.70 ns | placed WNS +0.115 ns (ideal clocks) | r03 |
+| core_clk after the ECO | 8.33 ns | placed WNS -0.255 ns (ideal clocks) | r03 |
+| cfg_clk | 20 ns | met at placement | r03 |
+| throughput, workload conditions | 4.0 copies per cycle | 4.870 at LANES = 5 (3.945 at LANES = 4) | sign-off bench run, commits 364b18a and 739df90 |
 | first copy after acceptance | 13 cycles | E8, E12 with an emptied head entry | `latency` bench run |
 | successor request | 5 cycles | 4 | `latency` bench run |
 | cells | about 30,000 | 32,629 without buffers, 39,940 with them (LANES = 5) | synthesis, commit 364b18a |
-| outline | rectangle 1.6:1, 50% starting utilization | 2792.16 x 1746.36 um core (LANES = 4) | r01 |
+| outline | rectangle 1.6:1, 50% starting utilization | 2867.04 x 1795.50 um core, 0.499 | r03 |
 | static IR drop | 3% per rail | not measured | |
 | hold at the fast corner | met | not judged before the clock tree | |
 
@@ -57,5 +57,6 @@ database and the floorplan check with its failing case, and ends with a line
 - Clock tree, routing, GDS, hand-off views and a full `signoff run`.
 - The 120 MHz timing ECO.
 - Static IR drop, power and hold, which need the routed database.
-- Six mutants survive (four of 30 drawn over all modules, two of 20 in
-  control logic), inside the bars; better tests for them are still to come.
+- Two mutants survive, inside the bars: lost resets on the core reset
+  synchronizer's first stage and on a list bank's capture register, which no
+  behaviour stated in the interface can tell apart.
