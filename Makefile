@@ -1,11 +1,20 @@
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: synth floorplan pdn place cts route finish views check_floorplan check_floorplan_case
+.PHONY: synth floorplan pdn place cts route finish views picture check_floorplan check_floorplan_case
 
-synth floorplan pdn place cts route finish views check_floorplan check_floorplan_case:
+synth floorplan pdn place cts route finish views picture check_floorplan check_floorplan_case:
 	$(FLOW) $@
 
 # LANDING CHECKS
 .PHONY: ci
 ci:
 	tests/ci.sh
+
+# SIGN-OFF
+# The whole block from a clean checkout to GDS and its views, then the
+# sign-off command and the project's own checks. It takes hours.
+.PHONY: signoff
+signoff: finish views
+	signoff run signoff/mre.toml
+	tests/xcheck/run.sh build/signoff/xcheck
+	$(FLOW) check_floorplan check_floorplan_case

@@ -36,7 +36,7 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - not run
      - 0.481 (synthesis)
    * - r03-place-lanes5
-     - 364b18a
+     - 364b18a RTL, d300b8e flow
      - placement
      - +0.115 / -0.255
      - 0 / -7.073

@@ -21,6 +21,9 @@ foreach {layer adjustment} $layer_adjustments {
 # The flow leaves scan_en and test_mode free, so that repair buffers their
 # fanout and fixes hold on the shift paths. Sign-off holds them per mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Free, they reach the cfg domain's flops from a port timed on core_clk, which
+# sign-off never times because it holds them constant in every mode.
+set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
 
 # PORT REGISTERS
 # Every qm_ port has its register next to its pin. An input may pass two
