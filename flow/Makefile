@@ -28,8 +28,8 @@ SETTINGS := $(ROOT)/flow/settings.tcl
 synth_inputs := $(ROOT)/$(SCRIPTS)/synth.tcl $(ROOT)/$(RTL_LIST) $(RTL_FILES)
 floorplan_inputs := $(ROOT)/$(SCRIPTS)/floorplan.tcl $(ROOT)/$(SCRIPTS)/scan_replace.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/1_synth.v
 pdn_inputs := $(ROOT)/$(SCRIPTS)/pdn.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb
-place_inputs := $(ROOT)/$(SCRIPTS)/place.tcl $(ROOT)/$(SCRIPTS)/scan_stitch.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/3_pdn.odb
-cts_inputs := $(ROOT)/$(SCRIPTS)/cts.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/report_clock.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/4_place.odb
+place_inputs := $(ROOT)/$(SCRIPTS)/place.tcl $(ROOT)/$(SCRIPTS)/scan_stitch.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/3_pdn.odb
+cts_inputs := $(ROOT)/$(SCRIPTS)/cts.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/report_clock.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/4_place.odb
 route_inputs := $(ROOT)/$(SCRIPTS)/route.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/5_cts.odb
 finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SETTINGS) $(SDC_FILES) $(BUILD)/6_route.odb
 timing_place_inputs := $(ROOT)/$(SCRIPTS)/report_timing.tcl $(SDC_FILES) $(BUILD)/4_place.odb

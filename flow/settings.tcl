@@ -107,9 +107,11 @@ set macro_strap_offset 10.0
 set port_register_rows 5
 # SRAM capture registers, 16.8 um wide, face DOUT pins about 12 um apart.
 set capture_register_rows 2
-# Cells grow by 15 to 20% through repair and the clock tree, so the target
-# leaves the spine near 65% after them.
-set place_density 0.55
+# The spine has about 2.0 mm2 of free rows for about 0.68 mm2 of placed
+# cells. A target of 0.40 spreads them over most of it, leaving room for the
+# wires of the crossbar and the enqueue buses; at 0.55 they packed into the
+# middle of the spine and global routing overflowed.
+set place_density 0.40
 
 # Routability mode stays off. With Metal1 to Metal4 blocked over the macros
 # its overflow estimate stayed near 0.6, and the placer kept inflating cells
@@ -125,9 +127,11 @@ set clock_cluster_size 8
 set clock_max_fanout 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 150
-# The SRAM clock pins hang this many buffer levels above the leaves of
-# their capture registers, about 0.15 ns early per level at the slow corner.
-set sram_clock_levels 2
+# The SRAM clock pins lead their capture registers by about this much at the
+# slow corner, taken from a register tree net within reach of the pin.
+set sram_clock_lead 0.2
+set sram_clock_reach 250.0
+set sram_clock_tolerance 0.1
 set sram_clock_pins {A_CLK B_CLK}
 # A hold margin of 0.03 ns left nothing at sign-off.
 set hold_margin 0.05

@@ -20,18 +20,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $top_strap_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 
-# Each Metal5 strap lies right over a rail of its own net, so the rails of
-# the other net keep their via stacks up to TopMetal1. The first row's
-# bottom rail is VSS.
+# The Metal5 straps run between rails, over the middle of a row. Laid over a
+# rail of their own net they took a via array along their whole length, which
+# walled off Metal2 and Metal4 every strap pitch (global route overflow of
+# 41,542, almost all in routing cells of zero capacity).
 add_pdn_stripe -grid core -layer Metal5 -width $core_strap_width -starts_with GROUND \
-  -pitch $core_strap_pitch -offset [expr {$core_strap_pitch / 2}] \
+  -pitch $core_strap_pitch -offset [expr {$core_strap_pitch / 2 + $row_height / 2}] \
   -spacing [expr {$row_height - $core_strap_width}]
 add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width \
   -pitch $top_strap_pitch -offset $top_strap_offset -spacing $top_strap_width -extend_to_boundary
 add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer]
-# Without a Metal1 to Metal5 connection pdngen stops on the rails under the
-# straps (PDN-0179). The two run parallel, so it adds no via there.
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers [list Metal5 $top_strap_layer]
 
 # MACRO GRID

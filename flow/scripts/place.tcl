@@ -21,9 +21,10 @@ foreach {layer adjustment} $layer_adjustments {
 # The flow leaves scan_en and test_mode free, so that repair buffers their
 # fanout and fixes hold on the shift paths. Sign-off holds them per mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
-# Free, they reach the cfg domain's flops from a port timed on core_clk, which
-# sign-off never times because it holds them constant in every mode.
-set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
+# Left free, they reach the cfg_clk registers at an arbitrary alignment of two
+# asynchronous clocks. Their setup matters only in shift and capture, at
+# 25 MHz, so the flow drops it and keeps their hold.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # PORT REGISTERS
 # Every qm_ port has its register next to its pin. An input may pass two
@@ -139,6 +140,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+source $scripts_dir/channel_buffers.tcl
 
 # DETAILED PLACEMENT
 detailed_placement -max_displacement $max_displacement

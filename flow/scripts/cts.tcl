@@ -1,0 +1,190 @@
+set scripts_dir [file dirname [file normalize [info script]]]
+source $scripts_dir/../settings.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count 4
+
+read_db $build_dir/4_place.odb
+source $scripts_dir/corners.tcl
+set ::clock_tree_built 0
+read_sdc $::env(SDC_FILE)
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $signal_layers
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set block [ord::get_db_block]
+
+# Follows a clock net up to its port: a list of {net driver} from the net
+# given, with the driver NULL at the port.
+proc clock_chain {net} {
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    lappend chain [list $net $driver]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# apart from their capture registers. Their clock pins are taken off before
+# the tree and hung on the register tree after it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach link [clock_chain [$iterm getNet]] {
+      lassign $link net driver
+      if {$driver ne "NULL" && ![is_buffer $driver]} {
+        error "[$inst getName]/$pin is clocked through [$driver getName]"
+      }
+    }
+    set port [[lindex $link 0] get1stBTerm]
+    if {$port eq "NULL" || [$port getName] ne "core_clk"} {
+      error "[$inst getName]/$pin is not clocked from core_clk"
+    }
+    dict lappend sram_clocks $inst $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength [concat {*}[dict values $sram_clocks]]] SRAM clock pins taken off the tree"
+
+# CLOCK TREE
+# Dummy loads stop the tree builder with CTS-0118 (no physical master for
+# sg13g2_inv_4), so the levels are balanced without them.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance \
+  -balance_levels -dont_use_dummy_load
+
+# SRAM CLOCK TAPS
+# Each SRAM takes the net of the ungated register tree, within reach of its
+# clock pin, whose driver switches closest to the set lead ahead of the mean
+# clock of its capture registers, at the slow corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set taps {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![[$inst getMaster] isSequential] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set chain [clock_chain [$clock_pin getNet]]
+  set port [[lindex $chain end 0] get1stBTerm]
+  if {$port eq "NULL" || [$port getName] ne "core_clk"} {
+    continue
+  }
+  for {set k [expr {[llength $chain] - 2}]} {$k >= 0} {incr k -1} {
+    lassign [lindex $chain $k] net driver
+    if {![is_buffer $driver]} {
+      break
+    }
+    dict set taps [$net getName] $driver
+  }
+}
+
+dict for {inst iterms} $sram_clocks {
+  set name [$inst getName]
+  set captures {}
+  foreach pin [get_pins -quiet [sta::get_fanout -from [get_pins -of_objects [get_cells $name] -filter "direction == output"] -endpoints_only -flat]] {
+    lappend captures [get_property [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"] arrival_max_rise]
+  }
+  if {[llength $captures] == 0} {
+    error "$name has no capture registers"
+  }
+  set target [expr {[tcl::mathop::+ {*}$captures] / [llength $captures] - $sram_clock_lead}]
+
+  set pin_box [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  # Where the capture registers are all gated, the nearest ungated net that
+  # fits can lie further off, so the reach doubles until one is found.
+  set reach [expr {round($sram_clock_reach * [$block getDefUnits])}]
+  set chosen ""
+  set best inf
+  while {$best > $sram_clock_tolerance && $reach < [[$block getDieArea] dx] + [[$block getDieArea] dy]} {
+    dict for {net_name driver} $taps {
+      set net [$block findNet $net_name]
+      if {[llength [$net getITerms]] > $clock_max_fanout} {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+        continue
+      }
+      set arrival [get_property [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"] arrival_max_rise]
+      if {abs($arrival - $target) < $best} {
+        set best [expr {abs($arrival - $target)}]
+        set chosen $net
+      }
+    }
+    set reach [expr {2 * $reach}]
+  }
+  if {$chosen eq ""} {
+    error "$name: no ungated clock net with a free load"
+  }
+  foreach iterm $iterms {
+    $iterm connect $chosen
+  }
+  puts [format "cts: %s takes %s, %.3f ns off its target" $name [$chosen getName] $best]
+}
+
+detailed_placement -max_displacement $max_displacement
+
+# TIMING AFTER THE TREE
+# Port budgets follow the tree, so the mode SDC is read again now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+# Left free, scan_en and test_mode reach the cfg_clk registers at an
+# arbitrary alignment of two asynchronous clocks, and the core registers at
+# the functional period. Their setup matters only in shift and capture, at
+# 25 MHz, so the flow drops it and keeps their hold.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_corners "after the tree, before repair"
+
+# REPAIR
+repair_clock_nets
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+source $scripts_dir/channel_buffers.tcl
+detailed_placement -max_displacement $max_displacement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners "after repair"
+write_db $build_dir/5_cts.odb
+
+set clock_report $build_dir/5_cts_clock.rpt
+source $scripts_dir/report_clock.tcl
+save_image -resolution $image_resolution -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $build_dir/5_cts.png

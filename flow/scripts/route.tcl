@@ -1,0 +1,58 @@
+set scripts_dir [file dirname [file normalize [info script]]]
+source $scripts_dir/../settings.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count $route_threads
+
+read_db $build_dir/5_cts.odb
+source $scripts_dir/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $rc_script
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports {scan_en test_mode}]
+# Scan control setup is timed in shift and capture only, as in the tree stage.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/6_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corners "after global route"
+
+# ANTENNAS
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+
+# FILL
+# Fill goes in before detailed routing, which then routes around it.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -output_drc $build_dir/6_route_drc.rpt -verbose 1
+
+# CHECKS
+check_antennas -report_file $build_dir/6_route_antenna.rpt
+set markers 0
+if {[file exists $build_dir/6_route_drc.rpt]} {
+  set drc [open $build_dir/6_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+puts "route: $markers router violations"
+
+# Extraction drops the router's patches, so the database is written first.
+write_db $build_dir/6_route.odb
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_corners "after detailed route, extracted"
+save_image -resolution $image_resolution -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $build_dir/6_route.png
