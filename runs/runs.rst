@@ -44,3 +44,21 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - not run
      - not run
      - 0.613 (synthesis)
+   * - r04-grt-walls
+     - 364b18a RTL, d300b8e flow
+     - global route (no tree)
+     - not timed
+     - not timed
+     - not judged
+     - 33,949
+     - not run
+     - 0.613 (synthesis)
+   * - r05-cts-grt
+     - 364b18a RTL, 87a91ea tree
+     - global route
+     - -1.184 (8.70)
+     - -249.2 (8.70)
+     - -0.241 (fast)
+     - 20,047
+     - not run
+     - 0.613 (synthesis)
