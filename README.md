@@ -11,8 +11,10 @@ the routed database.
 
 ![Placed block, run r03](runs/r03-place-lanes5/layout.png)
 
-The block is **not signed off**. The flow reaches placement; clock tree,
-routing, GDS and a full sign-off run are open.
+The block is **not signed off**. The flow is placed and clock-tree built;
+global routing still overflows, so detailed routing, GDS and a full
+sign-off run are open. The figures below come from the runs named beside
+them (runs/runs.rst).
 
 ## Targets and results
 
@@ -27,7 +29,8 @@ routing, GDS and a full sign-off run are open.
 | cells | about 30,000 | 32,629 without buffers, 39,940 with them (LANES = 5) | synthesis, commit 364b18a |
 | outline | rectangle 1.6:1, 50% starting utilization | 2867.04 x 1795.50 um core, 0.499 | r03 |
 | static IR drop | 3% per rail | not measured | |
-| hold at the fast corner | met | not judged before the clock tree | |
+| hold at the fast corner | met | +0.029 ns after the tree, -0.241 ns at an overflowing global route | r05 |
+| global route overflow | none | 20,047 | r05 |
 
 ## Use
 
@@ -41,7 +44,9 @@ It runs `signoff run signoff/mre.toml --only lock,design,bench,mutants`, the
 flow through placement (`make place`), `signoff run --early` on the placed
 database and the floorplan check with its failing case, and ends with a line
 `N passed, N failed`. Flow stages: `make synth`, `make floorplan`,
-`make pdn`, `make place`; databases go to `build/mre/`.
+`make pdn`, `make place`, `make cts`, `make route`, `make finish`,
+`make views`; databases go to `build/mre/`. `make signoff` rebuilds the
+block and runs the whole sign-off and the project's own checks.
 
 ## Documents
 
@@ -54,7 +59,12 @@ database and the floorplan check with its failing case, and ends with a line
 
 ## Open
 
-- Clock tree, routing, GDS, hand-off views and a full `signoff run`.
+- Routing: global route overflowed by 20,047 in r05 (repair buffers
+  that drove SRAM pins across a macro, and the mouths of ch2); detailed
+  routing, GDS, hand-off views and a full `signoff run` follow once it is
+  clean. RTL freeze is not declared.
+- The locked limits plan 60,000 cells, twice the specification's about
+  30,000 (signoff/pending, row planned_cells).
 - The 120 MHz timing ECO.
 - Static IR drop, power and hold, which need the routed database.
 - Two mutants survive, inside the bars: lost resets on the core reset
