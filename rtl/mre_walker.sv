@@ -503,23 +503,17 @@ module mre_walker
   end
 
   // EXPANDER REGISTERS
-  logic exp_clk;
-
-  mre_clock_gate expander_gate (
-    .clk         (clk),
-    .enable      (exp_load | exp_advance),
-    .test_enable (scan_en),
-    .gated_clk   (exp_clk)
-  );
-
-  always_ff @(posedge exp_clk or negedge rst_n) begin
+  // These load through an enable rather than a clock gate: the load decision
+  // comes late in the cycle, and a gate's enable must settle before the
+  // gate's own, earlier clock edge.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expander <= '0;
       exp_ctx <= '0;
       exp_handle <= '0;
       exp_gen <= 1'b0;
       exp_holds <= 1'b0;
-    end else begin
+    end else if (exp_load || exp_advance) begin
       expander <= exp_next;
       exp_ctx <= exp_ctx_next;
       exp_holds <= exp_holds_next;
