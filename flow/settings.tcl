@@ -44,7 +44,11 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # MACROS
 set column_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set channel_width 90.0
+# Each channel carries about 290 nets east-west to the spine (a bank's 128
+# captured read bits, 128 write-data bits, addresses and controls). At 90 um
+# global route overflowed in the channels and spilled over the macros (r07),
+# so the channels are 110 um.
+set channel_width 110.0
 set pair_gap 7.56
 set macro_halo 7.56
 set channel_mouth_depth 30.0
@@ -78,7 +82,8 @@ set west_pin_groups {
 
 # ROUTING LAYERS
 set signal_layers Metal2-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal3 keeps most of its tracks for the channels' east-west buses.
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
 # POWER GRID
 # At 0.1 W/mm2 in the spine, fed every 200 um along each TopMetal1 strap,
@@ -107,11 +112,11 @@ set macro_strap_offset 10.0
 set port_register_rows 5
 # SRAM capture registers, 16.8 um wide, face DOUT pins about 12 um apart.
 set capture_register_rows 2
-# The spine has about 2.0 mm2 of free rows for about 0.68 mm2 of placed
-# cells. A target of 0.40 spreads them over most of it, leaving room for the
-# wires of the crossbar and the enqueue buses; at 0.55 they packed into the
-# middle of the spine and global routing overflowed.
-set place_density 0.40
+# Cells grow by 15 to 20% through repair and the clock tree. At 0.40 the
+# spine's cells spread out and placed WNS fell by 0.26 ns (r07), while at
+# 0.55 the spine routed without overflow once the grid's via walls were gone
+# (r05).
+set place_density 0.55
 
 # Routability mode stays off. With Metal1 to Metal4 blocked over the macros
 # its overflow estimate stayed near 0.6, and the placer kept inflating cells

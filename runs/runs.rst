@@ -62,3 +62,12 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 20,047
      - not run
      - 0.613 (synthesis)
+   * - r07-cts-grt-channels
+     - 364b18a RTL, 87a91ea flow
+     - global route
+     - -0.468 (8.70, after the tree)
+     - -1.506 (8.70, after the tree)
+     - +0.028 (fast, after the tree)
+     - 15,057
+     - not run
+     - 0.613 (synthesis)

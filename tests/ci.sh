@@ -21,7 +21,7 @@ step() {
   fi
 }
 
-step function signoff run signoff/mre.toml --only lock,design,bench,mutants --out build/ci/function
+step function signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step xcheck tests/xcheck/run.sh build/ci/xcheck
 step flow make place
 step early signoff run signoff/mre.toml --early build/mre/4_place.odb --out build/ci/early

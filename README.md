@@ -40,7 +40,7 @@ command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/mre.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (`make place`), `signoff run --early` on the placed
 database and the floorplan check with its failing case, and ends with a line
 `N passed, N failed`. Flow stages: `make synth`, `make floorplan`,
