@@ -314,15 +314,18 @@ Floorplan
 The outline is a rectangle of 1.6:1 at 50% starting utilization, counted as
 (standard cells + macros) / core area when the floorplan is made. The core's
 width and height come from the synthesized area until RTL freeze, when they
-are written into the flow's settings. At four lanes, 1.955 mm2 of macros and
-0.481 mm2 of cells gave a core of 2792.16 x 1746.36 um.
+are written into the flow's settings. At five lanes, 1.955 mm2 of macros and
+0.613 mm2 of cells give a core of 2867.04 x 1795.50 um.
 
 - Each column stacks six 512x64 macros (784.48 x 191.34 um) as pairs whose
   pinless edges face each other across a 7.56 um gap, which a hard blockage
-  fills. Every pin edge faces one of three channels of 90 um: ch1 (group
-  table), ch2 (banks 0 and 2) and ch3 (banks 1 and 3). The macro under a
+  fills. Every pin edge faces one of three channels of 110 um: ch1 (group
+  table), ch2 (banks 0 and 2) and ch3 (banks 1 and 3). Each channel carries
+  about 290 nets east-west to the spine (a bank's 128 captured read bits,
+  its 128 write-data bits, addresses and controls); at 90 um they spilled
+  over the macros in global routing. The macro under a
   channel is mirrored (MX, pins up) and the one over it upright (R0, pins
-  down). The column is about 1.43 mm tall and is centred, so rows run along
+  down). The column is about 1.49 mm tall and is centred, so rows run along
   the core's north and south edges.
 - The spine between the columns is about 1.22 mm wide and runs to the south
   edge. The two queue macros sit in its north part, pin edges facing across a
@@ -341,6 +344,9 @@ are written into the flow's settings. At four lanes, 1.955 mm2 of macros and
 - Signals route on Metal2 to Metal5. Metal1 carries the rails, Metal5 the
   east-west straps and TopMetal1 the north-south straps that are the block's
   supply pins. TopMetal2 belongs to the chip.
+- A repair buffer that sits in one channel and drives pins in another has
+  no legal path over the macros between them, so the flow moves such cells
+  to the spine end of their channel after each repair.
 
 Clocks, scan and power
 ----------------------
@@ -355,8 +361,10 @@ Clocks, scan and power
   ``cfg_clk``. No chain ends on a synchronizer's first stage. ``test_mode``
   bypasses the reset synchronizers, the clock gates' test enable is
   ``scan_en``, and MEN is held low while ``scan_en`` is high.
-- Grid: Metal1 followpins, Metal5 straps 2 um wide at a 105.84 um pitch over
-  the rows, Metal5 straps 3 um wide at a 25.2 um pitch over the macros'
+- Grid: Metal1 followpins, Metal5 straps 2 um wide at a 105.84 um pitch
+  over the middle of a row (laid over a rail of their own net they took a
+  via array along their whole length and walled off Metal2 and Metal4),
+  Metal5 straps 3 um wide at a 25.2 um pitch over the macros'
   Metal4 supply pins, and TopMetal1 straps 6 um wide at a 100.8 um pitch.
 
 Budgets
