@@ -1,8 +1,8 @@
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: synth floorplan pdn place cts route finish views picture check_floorplan check_floorplan_case
+.PHONY: synth floorplan pdn place cts route finish views picture check_floorplan check_floorplan_case scan_sim scan_sim_case
 
-synth floorplan pdn place cts route finish views picture check_floorplan check_floorplan_case:
+synth floorplan pdn place cts route finish views picture check_floorplan check_floorplan_case scan_sim scan_sim_case:
 	$(FLOW) $@
 
 # LANDING CHECKS
@@ -18,3 +18,4 @@ signoff: finish views
 	signoff run signoff/mre.toml
 	tests/xcheck/run.sh build/signoff/xcheck
 	$(FLOW) check_floorplan check_floorplan_case
+	$(FLOW) scan_sim scan_sim_case SCAN_STAGE=6_final

@@ -17,7 +17,7 @@ export SDC_FILE := $(MODE_SDC)
 # save_image starts the GUI, which needs no display this way.
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan pdn place cts route finish views timing_place check_floorplan check_floorplan_case clean picture FORCE
+.PHONY: all synth floorplan pdn place cts route finish views timing_place check_floorplan check_floorplan_case clean picture scan_sim scan_sim_case FORCE
 all: place check_floorplan
 
 # STAGE INPUTS
@@ -104,3 +104,20 @@ PICTURE_RESOLUTION ?= 3.0
 picture: $(BUILD)/$(STAGE).odb
 	cd $(ROOT) && PICTURE_DESIGN=$< PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_FILE=$(abspath $(PICTURE_FILE)) \
 	  $(OPENROAD) $(SCRIPTS)/picture.tcl
+
+# SCAN SHIFT SIMULATION
+# Flushes every chain of a stage's netlist against the stitch script's chain
+# record; the committed case must fail on the chain that it breaks.
+SCAN_STAGE ?= 4_place
+scan_sim: $(BUILD)/$(SCAN_STAGE).odb
+	mkdir -p $(BUILD)/scan
+	cd $(ROOT) && SCAN_DESIGN=$< SCAN_CHAINS=$(BUILD)/scan_chains.txt SCAN_NETLIST=$(BUILD)/scan/netlist.v \
+	  $(OPENROAD) tests/scan/netlist.tcl
+	cd $(ROOT) && tests/scan/run.sh $(BUILD)/scan/netlist.v $(BUILD)/scan_chains.txt $(BUILD)/scan
+
+scan_sim_case: $(BUILD)/$(SCAN_STAGE).odb
+	mkdir -p $(BUILD)/scan_case
+	cd $(ROOT) && SCAN_DESIGN=$< SCAN_CHAINS=$(BUILD)/scan_chains.txt SCAN_NETLIST=$(BUILD)/scan_case/swapped.v \
+	  $(OPENROAD) tests/cases/scan_swapped_flops/edit.tcl
+	cd $(ROOT) && ! tests/scan/run.sh $(BUILD)/scan_case/swapped.v $(BUILD)/scan_chains.txt $(BUILD)/scan_case \
+	  > $(BUILD)/scan_case.log 2>&1 && grep -q "SCAN FAIL chain 2 " $(BUILD)/scan_case.log

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: sign-off's function group, the four-state check, the flow through placement, the early constraint check and the floorplan check.
+# Landing checks: sign-off's function group, the four-state check, the flow through placement, the early constraint check, the floorplan check and the scan shift simulation.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -27,6 +27,8 @@ step flow make place
 step early signoff run signoff/mre.toml --early build/mre/4_place.odb --out build/ci/early
 step floorplan make check_floorplan
 step floorplan_case make check_floorplan_case
+step scan make scan_sim
+step scan_case make scan_sim_case
 
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
