@@ -71,3 +71,12 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 15,057
      - not run
      - 0.613 (synthesis)
+   * - r08-channels-110
+     - b26409a RTL, f152bd9 flow
+     - global route
+     - -0.065 (8.70, after the tree); -0.040 / -0.410 placed
+     - -0.124 (8.70, after the tree)
+     - -0.284 (fast, after the tree)
+     - 4,616
+     - not run
+     - 0.622 (synthesis)

@@ -174,8 +174,25 @@ report_corners "after the tree, before repair"
 repair_clock_nets
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+
+# The clock tree's own cells stay where the tree put them while channel
+# cells move, and hold is repaired after the move, so that neither the
+# skew nor the hold buffers' delays change behind the repair's back.
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend clock_cells $inst
+      $inst setPlacementStatus FIRM
+      break
+    }
+  }
+}
 source $scripts_dir/channel_buffers.tcl
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
