@@ -9,28 +9,31 @@ in IHP SG13G2 with 14 SRAM macros, built by the project's own Yosys and
 OpenROAD flow at 115 MHz, with a 120 MHz revision planned as a timing ECO on
 the routed database.
 
-![Placed block, run r03](runs/r03-place-lanes5/layout.png)
+![Clock-tree database, run r08](runs/r08-channels-110/layout.png)
 
 The block is **not signed off**. The flow is placed and clock-tree built;
-global routing still overflows, so detailed routing, GDS and a full
-sign-off run are open. The figures below come from the runs named beside
-them (runs/runs.rst).
+global routing still overflows in the macro columns (4,616 in r08), so
+detailed routing, GDS and a full sign-off run are open. The figures below
+come from the runs named beside them (runs/runs.rst); timing is at the slow
+corner with 5% derates unless stated.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core_clk, slow corner, 5% OCV | 8.70 ns | placed WNS +0.115 ns (ideal clocks) | r03 |
-| core_clk after the ECO | 8.33 ns | placed WNS -0.255 ns (ideal clocks) | r03 |
-| cfg_clk | 20 ns | met at placement | r03 |
-| throughput, workload conditions | 4.0 copies per cycle | 4.870 at LANES = 5 (3.945 at LANES = 4) | sign-off bench run, commits 364b18a and 739df90 |
+| core_clk 115 MHz, setup | 8.70 ns | WNS -0.065 ns after the clock tree (-0.040 placed) | r08 |
+| core_clk 120 MHz after the ECO | 8.33 ns | placed WNS -0.410 ns (ideal clocks) | r08 |
+| hold, slow and fast corners | met | -0.071 ns slow, -0.284 ns fast after the clock tree | r08 |
+| cfg_clk | 20 ns | met after the clock tree | r08 |
+| throughput, workload conditions | 4.0 copies per cycle | 4.870 at LANES = 5 (3.945 at LANES = 4) | sign-off bench runs, commits b26409a and 739df90 |
 | first copy after acceptance | 13 cycles | E8, E12 with an emptied head entry | `latency` bench run |
 | successor request | 5 cycles | 4 | `latency` bench run |
-| cells | about 30,000 | 32,629 without buffers, 39,940 with them (LANES = 5) | synthesis, commit 364b18a |
-| outline | rectangle 1.6:1, 50% starting utilization | 2867.04 x 1795.50 um core, 0.499 | r03 |
-| static IR drop | 3% per rail | not measured | |
-| hold at the fast corner | met | +0.029 ns after the tree, -0.241 ns at an overflowing global route | r05 |
-| global route overflow | none | 20,047 | r05 |
+| cells | about 30,000 | 32,970 without buffers, 40,470 with them (LANES = 5) | r08 synthesis |
+| outline | rectangle 1.6:1, 50% starting utilization | core 2871.84 x 1795.50 um, 0.500 | r08 |
+| qm_ port registers | near the mean clock arrival | +0.09 to +0.15 ns from the mean | r08 |
+| global route overflow | none | 4,616 | r08 |
+| static IR drop | 3% per rail | not measured (needs the routed database) | |
+| scan chains | eight, flushed | all eight pass the shift simulation | r04 and r07 netlists |
 
 ## Use
 
@@ -59,10 +62,11 @@ block and runs the whole sign-off and the project's own checks.
 
 ## Open
 
-- Routing: global route overflowed by 20,047 in r05 (repair buffers
-  that drove SRAM pins across a macro, and the mouths of ch2); detailed
-  routing, GDS, hand-off views and a full `signoff run` follow once it is
-  clean. RTL freeze is not declared.
+- Routing: global route still overflows by 4,616 (r08), in the columns over
+  ch3 and at the mouths of ch2, mostly on repair buffers' nets; hold after the
+  clock tree misses by 0.284 ns at the fast corner. Detailed routing, GDS,
+  hand-off views, IR drop, power and a full `signoff run` follow once global
+  route is clean. RTL freeze is not declared.
 - The locked limits plan 60,000 cells, twice the specification's about
   30,000 (signoff/pending, row planned_cells).
 - The 120 MHz timing ECO.
