@@ -50,8 +50,8 @@ the testbench run or flow run that covers it. Run names are the testbench's
    * - The block's 3% IR limit is measured from feeds at the chip's TopMetal2 crossings, and the chip's own drop up to those feeds adds to it.
      - serious as reported
      - None to the limit: the block has one level, so the 3% is its own, and the chip's grid has its own budget up to the block's TopMetal1 pins. The integration notes state the split and the feed pitch.
-     - sign-off ``ir`` with sources at the assumed feeds
+     - sign-off ``ir`` with sources at the assumed feeds (not yet run: it needs the routed database)
    * - The early SRAM clock was overstated, SRAM input hold was unbudgeted, and MEN and WEN setup is positive.
      - minor
      - The plan uses 0.15 to 0.3 ns of early clock, budgets about 1,000 hold cells in the channels, and counts MEN setup (up to 0.97 ns) in the E4 budget.
-     - timing runs after the clock tree (SRAM read slack, E4 path, hold cell count)
+     - clock-tree runs r05, r07 and r08 (SRAM clock lead on the capture registers, hold buffers)
