@@ -80,3 +80,12 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 4,616
      - not run
      - 0.622 (synthesis)
+   * - r09-route-stopped
+     - b26409a RTL, b09179e flow
+     - global route (stopped)
+     - as r08
+     - as r08
+     - as r08
+     - not zero after 30 iterations
+     - not run
+     - 0.622 (synthesis)

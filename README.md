@@ -12,7 +12,8 @@ the routed database.
 ![Clock-tree database, run r08](runs/r08-channels-110/layout.png)
 
 The block is **not signed off**. The flow is placed and clock-tree built;
-global routing still overflows in the macro columns (4,616 in r08), so
+global routing still overflows in the macro columns (4,616 in r08, and
+three rounds of 30 congestion iterations did not clear it in r09), so
 detailed routing, GDS and a full sign-off run are open. The figures below
 come from the runs named beside them (runs/runs.rst); timing is at the slow
 corner with 5% derates unless stated.
