@@ -17,7 +17,7 @@ export SDC_FILE := $(MODE_SDC)
 # save_image starts the GUI, which needs no display this way.
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan pdn place cts route finish views timing_place check_floorplan check_floorplan_case clean picture scan_sim scan_sim_case FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish views timing_place check_floorplan check_floorplan_case clean picture scan_sim scan_sim_case FORCE
 all: place check_floorplan
 
 # STAGE INPUTS
@@ -31,7 +31,8 @@ pdn_inputs := $(ROOT)/$(SCRIPTS)/pdn.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb
 place_inputs := $(ROOT)/$(SCRIPTS)/place.tcl $(ROOT)/$(SCRIPTS)/scan_stitch.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/3_pdn.odb
 cts_inputs := $(ROOT)/$(SCRIPTS)/cts.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/report_clock.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/4_place.odb
 route_inputs := $(ROOT)/$(SCRIPTS)/route.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/5_cts.odb
-finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SETTINGS) $(SDC_FILES) $(BUILD)/6_route.odb
+eco_inputs := $(ROOT)/$(SCRIPTS)/eco.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/6_route.odb
+finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SETTINGS) $(SDC_FILES) $(BUILD)/6_eco.odb
 timing_place_inputs := $(ROOT)/$(SCRIPTS)/report_timing.tcl $(SDC_FILES) $(BUILD)/4_place.odb
 
 # The stamp is rewritten only when the hash differs, so an unchanged
@@ -46,7 +47,8 @@ $(BUILD)/pdn.hash: $(BUILD)/2_floorplan.odb
 $(BUILD)/place.hash: $(BUILD)/3_pdn.odb
 $(BUILD)/cts.hash: $(BUILD)/4_place.odb
 $(BUILD)/route.hash: $(BUILD)/5_cts.odb
-$(BUILD)/finish.hash: $(BUILD)/6_route.odb
+$(BUILD)/eco.hash: $(BUILD)/6_route.odb
+$(BUILD)/finish.hash: $(BUILD)/6_eco.odb
 $(BUILD)/timing_place.hash: $(BUILD)/4_place.odb
 
 # STAGES
@@ -64,6 +66,7 @@ $(eval $(call openroad_stage,3_pdn,pdn))
 $(eval $(call openroad_stage,4_place,place))
 $(eval $(call openroad_stage,5_cts,cts))
 $(eval $(call openroad_stage,6_route,route))
+$(eval $(call openroad_stage,6_eco,eco))
 $(eval $(call openroad_stage,6_final,finish))
 
 synth: $(BUILD)/1_synth.v

@@ -46,12 +46,17 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set column_master RM_IHPSG13_1P_512x64_c2_bm_bist
 # Each channel carries about 290 nets east-west to the spine (a bank's 128
 # captured read bits, 128 write-data bits, addresses and controls). At 90 um
-# global route overflowed in the channels and spilled over the macros (r07),
-# so the channels are 110 um.
-set channel_width 110.0
+# global route overflowed in the channels (r07), and at 110 um still at the
+# mouths of ch2 (r08), so the channels are 140 um.
+set channel_width 140.0
 set pair_gap 7.56
 set macro_halo 7.56
 set channel_mouth_depth 30.0
+# Drives one channel's share of a net split at the channel's mouth.
+set channel_split_buffer sg13g2_buf_4
+set channel_split_clock_buffer sg13g2_buf_8
+set clock_root_ports {core_clk cfg_clk}
+set clock_path_cells {^sg13g2_(buf|inv|slgcp|lgcp)_}
 
 # Each channel is faced by the two macros that match its pattern, one pair
 # in each column. Patterns are regular expressions on instance names.
@@ -145,9 +150,16 @@ set hold_margin 0.05
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
-set route_threads 4
+# Routing runs alone at the end of the flow. Its results repeat only at a
+# fixed thread count.
+set route_threads 8
 # Plain fill only: decap cells break M1.b next to routed Metal1.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# Setup is repaired on the routed database with a little margin for the
+# difference between the flow's extraction and sign-off's.
+set eco_setup_margin 0.03
 
 # HAND-OFF VIEWS
 # The kit's extraction rules are nominal. The slow corner's SPEF takes the

@@ -89,3 +89,12 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - not zero after 30 iterations
      - not run
      - 0.622 (synthesis)
+   * - r10-channel-splits
+     - b26409a RTL, this record's flow with clock nets split at placement
+     - global route (two iterations)
+     - -0.275 (8.70, after the tree); -0.026 placed
+     - -2.755 (8.70, after the tree)
+     - -0.158 (slow), -0.036 (fast), after the tree
+     - 55
+     - not run
+     - 0.622 (synthesis)

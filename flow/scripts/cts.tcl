@@ -154,6 +154,13 @@ dict for {inst iterms} $sram_clocks {
   puts [format "cts: %s takes %s, %.3f ns off its target" $name [$chosen getName] $best]
 }
 
+# CLOCK NETS ACROSS A COLUMN
+# The tree builder clusters sinks by distance, so a tree net can reach from
+# one channel to another straight over the macros between them.
+set channel_split_types CLOCK
+source $scripts_dir/channel_buffers.tcl
+set channel_split_types SIGNAL
+
 detailed_placement -max_displacement $max_displacement
 
 # TIMING AFTER THE TREE
@@ -192,9 +199,18 @@ source $scripts_dir/channel_buffers.tcl
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
 }
+estimate_parasitics -placement
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
+
+# Legalizing the hold buffers and mirroring move cells by up to some tens of
+# microns, so both repairs run once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -137,14 +137,21 @@ source $scripts_dir/scan_stitch.tcl
 # REPAIR
 # Every port that switches gets its own buffer, as the chip expects of a block.
 buffer_ports -inputs -outputs
+set channel_split_types SIGNAL
+source $scripts_dir/channel_buffers.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 source $scripts_dir/channel_buffers.tcl
+estimate_parasitics -placement
+repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
 write_db $build_dir/4_place.odb
