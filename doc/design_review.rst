@@ -55,3 +55,39 @@ the testbench run or flow run that covers it. Run names are the testbench's
      - minor
      - The plan uses 0.15 to 0.3 ns of early clock, budgets about 1,000 hold cells in the channels, and counts MEN setup (up to 0.97 ns) in the E4 budget.
      - clock-tree runs r05, r07 and r08 (SRAM clock lead on the capture registers, hold buffers)
+
+Second review
+-------------
+
+A second review of the interface and the plan, made in the same way, found
+the cases below. The first one changed the dispatch and the walker, the
+second needed no change, and the others changed the interface or the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 30 26
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - Two descriptors of one flow (same group, source module and source port) go to lanes 0 and 1. Lane 0 stalls on credit, so a port receives the later packet's copy before the earlier one's.
+     - serious
+     - A descriptor starts only once every earlier descriptor of its flow has presented its last record. Each context keeps a flow tag and stays busy until its last record, and the dispatch holds a descriptor whose flow is still in a lane. The latency bounds hold only with no earlier descriptor of the flow in progress.
+     - ``credits`` (second descriptor of a flow held while other lanes have credit), the flow-order check of every run, ``workload`` (at least 4.0 copies per cycle), flow-tag assertions in the RTL
+   * - Walk D of generation 0 is stalled on credit. Group A is written (drain set), then group B before any new descriptor, then no traffic. Drain must stay set until D's last record, although no descriptor of the new generation exists.
+     - serious as reported
+     - None needed. The second write is noted and flips the generation only once D is gone, so drain clears after D's last record.
+     - ``updates`` (two writes behind a held walk)
+   * - A frame returns round the ring to the module where it entered the stack. If the queue manager put the frame's first ingress port in the source port, the descriptor would look like front-port traffic and be copied round the ring again.
+     - serious
+     - The interface defines the source module as the module where the frame entered the stack and the source port as the port where it arrived at this module, so a returned frame carries a stack port and the loop guard drops it. The pruning logic already worked this way.
+     - ``errors`` (loop guard from both sides)
+   * - A core reset arrives during a table command or a walk. The asynchronously reset registers that drive address, MEN and WEN change inside the macro's setup or hold window and can corrupt a stored entry, although the interface said the tables keep their contents.
+     - serious
+     - After a core reset both tables are undefined, and software rewrites every entry it uses before it sets ``CTRL.enable``.
+     - ``core_reset`` (tables rewritten after the reset, before enabling)
+   * - The plan kept a spare cycle for a repeater on all four bank returns. With the successor taken from the next pointer registered after the parity check, a head entry emptied by suppression then gives E14.
+     - minor
+     - No repeater is fitted. If one is, the successor is requested straight from the crossbar register in parallel with the parity check and discarded on a parity error, which keeps E9, E13 and 5.
+     - ``latency`` (head holding only the source port, then an entry with copies, at exactly E12), successor-spacing assertion in the walker

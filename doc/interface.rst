@@ -169,12 +169,20 @@ edge, E0, from which latencies are counted.
    * - 7:0
      - carried module bitmap
 
+The source module is the module at which the frame entered the stack. For
+front-port traffic the queue manager sets it to this module's ID
+(``MODULE.id``), and a stack descriptor keeps the value set at its origin.
+The source port is the port at which the frame arrived at this module, so
+for a stack descriptor it is a stack port, which also tells the side it came
+from.
+
 A descriptor whose source port equals the east stack port number
 (``STACK_PORTS.east``) arrived from the east neighbour. One whose source port
 equals the west stack port number, and not the east one, arrived from the west
 neighbour. Both are stack descriptors. Every other descriptor is a front-port
-descriptor, whose carried bitmap is ignored. For front-port traffic the queue
-manager sets the source module to this module's ID.
+descriptor, whose carried bitmap is ignored. A frame that has gone round the
+ring back to its origin module arrives with source module ``MODULE.id`` and a
+stack source port, and the loop guard drops it.
 
 ``qm_desc_ready`` is low while the core domain is in reset, while
 ``CTRL.enable`` is 0, and while the descriptor queue cannot take another
@@ -230,6 +238,17 @@ All records of one descriptor leave on one lane. Its stack copies come first
 (east before west), then its local copies in list order, and within an entry
 in increasing port order. Records of different descriptors may interleave on a
 lane, and the lane that a descriptor takes is free.
+
+Flow order
+----------
+
+Descriptors with the same group ID, source module and source port form a
+flow. A descriptor is not started (handed to a walker lane) until every
+earlier accepted descriptor of its flow has presented its last record, so the
+records of one flow reach every port in acceptance order, whichever lanes
+they take. Descriptors are started in acceptance order, so one that waits for
+its flow also holds every descriptor accepted after it. Descriptors of
+different flows are not ordered against each other.
 
 Credits
 -------
@@ -299,7 +318,8 @@ Latency and throughput
 ----------------------
 
 Without contention (the queue empty, a free context, no bank conflict, credit
-available and no other record waiting on the lane), a descriptor's first record
+available, no other record waiting on the lane and no earlier descriptor of
+the same flow without its last record), a descriptor's first record
 is presented from edge E8, counting the acceptance edge as E0. That holds for a
 first local copy. An entry that source-port suppression empties adds four
 cycles, so a head entry holding only the source port gives E12. The bound for
@@ -309,12 +329,14 @@ Without contention, the first copies of two successive entries of one walk
 leave at most 5 cycles apart when the first of them holds at most four copies.
 A lane requests an entry's successor 4 cycles after it requests the entry.
 
-With twelve descriptors waiting, local lists of two to six entries (at least
-three on average) whose entries average two copies, credits returned within
-six cycles and no table writes, each lane presents one record a cycle. The
-testbench's workload prints this rate over its steady-state window as
-``FIGURE copies_per_cycle``, the mean number of records presented per cycle
-over all lanes.
+With twelve descriptors waiting, spread over many flows (groups and source
+ports) so that the flow order seldom holds one, local lists of two to six
+entries (at least three on average) whose entries average two copies,
+credits returned within six cycles and no table writes, each lane presents
+about one record a cycle. The testbench's workload prints this rate over its
+steady-state window as ``FIGURE copies_per_cycle``, the mean number of
+records presented per cycle over all lanes, which must be at least 4.0 with
+``LANES`` = 5.
 
 Register port
 -------------
@@ -463,7 +485,8 @@ A head is valid where its bit of the module bitmap is set.
 
 The list has 2,048 entries in four banks. An entry's bank is pointer bits 1:0,
 and its row pointer bits 10:2. The tables' SRAMs are not cleared by a reset.
-Software writes every group entry and list entry before a descriptor uses it.
+Software writes every group entry and list entry before a descriptor uses it,
+and again after every core reset.
 
 Updates and drain
 -----------------
@@ -498,6 +521,8 @@ Requests that meet
      - ignored; ``reg_ack`` stays low
    * - a counter event and a clearing write in one cycle
      - the counter is cleared and the event is lost
+   * - two descriptors of one flow
+     - the later one is started only after the earlier one's last record
 
 Resets
 ------
@@ -509,7 +534,12 @@ A core reset alone (``core_rst_n`` low) drops every accepted descriptor
 without a last record, empties the queue, reloads the credit counters with
 ``CREDITS`` and returns every register of the core domain to its reset value,
 ``CTRL.enable`` included, so ``qm_desc_ready`` stays low until software enables
-the engine again. The table SRAMs keep their contents. The queue manager's
+the engine again. After a core reset the contents of both tables are
+undefined, and software must rewrite every group and list entry that it will
+use before it sets ``CTRL.enable``. The registers that drive the table
+macros are reset asynchronously, so a reset during a lookup, a walk or a
+table command can move an address, MEN or WEN inside the macro's setup or
+hold window and disturb a stored entry. The queue manager's
 side of the ``qm_`` interface (its handles and enqueue buffers) must be reset
 by the same ``core_rst_n``. A register request that is open during a core
 reset is made once the reset has ended, so a write may be made twice. A read

@@ -74,14 +74,49 @@ Edges count from acceptance (E0), without contention.
 
 A descriptor that finds the queue non-empty is written at E1 and read three
 edges later at the earliest. The successor of an entry requested at E4 is
-requested at E8, from the next pointer registered at E7. Both latency budgets
-keep one spare cycle for a repeater register on all four bank returns (then
-E9, E13 and 5).
+requested at E8, from the next pointer registered at E7.
+
+No repeater register is fitted on the bank returns. If placement ever needs
+one, it goes on all four returns, and the lane then requests the successor
+straight from its crossbar register, in parallel with the parity check, and
+discards that read on a parity error. The request then stays 4 cycles after
+the entry's, and the bounds become E9, E13 and 5. Taking the successor from
+the next pointer registered after the parity check would add a cycle to
+every successor, and a head entry emptied by suppression would give E14.
 
 Throughput: four contexts at one entry per four cycles supply one entry a
 cycle to a lane, and an entry of two copies needs half of that. The queue and
 the group table pass one descriptor a cycle, so four copies a cycle also needs
 at least four local copies per descriptor.
+
+Flow order
+~~~~~~~~~~
+
+Descriptors with the same group ID, source module and source port form a
+flow, and the dispatch starts one only when no earlier descriptor of its flow
+is still in a lane. Every context keeps its descriptor's flow tag (19 bits)
+and stays busy until the descriptor's last record is in the output register,
+so a context whose final entry is in the expander is not reloaded before
+that entry's last copy has left.
+
+The comparison is split to keep the hold shallow at E3:
+
+- While a descriptor is in the read stage (E1 to E2), its tag is compared
+  with every busy context's tag, and the result is registered at E2 as a
+  match vector with one bit per context of every lane (20 bits).
+- A context that is free at an edge can only be loaded with the item
+  dispatched at that edge, so its bit takes the comparison of that item's
+  tag with the waiting descriptor's instead. The capture stage and the skid
+  each keep a vector, and the skid's is formed the same way when an item
+  moves into it.
+- At E3 the descriptor is held while its vector has a bit set for a context
+  that is still busy. The hold is an AND-OR of registers (about six gates
+  from the busy flops to the hand-off), and the stages behind it stall as
+  they do when no context is free.
+
+Descriptors start in acceptance order, so a held descriptor also holds the
+ones behind it. The throughput workload spreads its descriptors over many
+groups and source ports to keep holds rare.
 
 Units
 -----
@@ -98,7 +133,7 @@ Units
    * - ``mre_prune``
      - direction split, loop guard, mismatch, local walk decision
    * - ``mre_dispatch``
-     - work item to a lane with a free context, round-robin
+     - work item to a lane with a free context, round-robin, in acceptance order; holds a descriptor while a context holds an unfinished descriptor of its flow
    * - ``mre_walker``
      - four contexts, one list request a cycle, entry buffer, expander at one copy a cycle, suppression, last flag, release record
    * - ``mre_bank_alloc``
@@ -216,6 +251,9 @@ is loaded a cycle.
    * - ``handle``
      - 21
      - descriptor handle
+   * - ``group``, ``src_module``
+     - 10, 3
+     - group ID and source module, for the flow tag
    * - ``suppress``
      - 1
      - front-port descriptor: clear the source port's bit
@@ -241,7 +279,11 @@ is loaded a cycle.
 A work item with neither a walk nor a stack copy sends a release record. The
 walker reports ``ctx_gen0[l]`` and ``ctx_gen1[l]``, high while a busy context
 of lane ``l`` holds generation 0 or 1, and a context is busy until its last
-record is in the lane's output register.
+record is in the lane's output register. For the flow order it also reports
+``ctx_busy[l]`` (one bit per context) and ``ctx_flow[l]`` (the 19-bit flow
+tag of each context), and the group lookup gives the dispatch the read
+stage's flow tag (``next_flow``) and the capture stage's load
+(``look_load``).
 
 List requests from walker ``l`` to ``mre_bank_alloc``: ``req_valid[l]``,
 ``req_ptr[l]`` (11 bits), and ``req_grant[l]`` back in the same cycle. A
@@ -297,16 +339,21 @@ the output register loads without a priority encoder in front of it.
 
 Stack copies and release records from the contexts go ahead of the expander,
 so a descriptor's stack copies always leave before its local copies. A
-context is freed for a new work item once its final entry has entered the
-expander and its stack copies have left. The expander keeps that descriptor's
-handle and generation, and counts in the drain status until the last record
-is in the output register.
+context stays busy until its descriptor's last record is in the output
+register, also while its final entry is in the expander, so the context's
+handle, generation and flow tag serve the expander and the drain status
+until then. This costs about 0.09 copies per cycle in the workload against
+freeing the context as its final entry enters the expander, and saves a
+second flow tag with its comparators in every lane.
 
 We set ``LANES`` to 5. At four lanes the workload measured 3.945 copies per
 cycle: about 28% of list requests lose bank arbitration, and new head
 entries leave a context waiting, so about 1% of lane cycles stay idle, and
 four lanes can never exceed 4.0. At five lanes the workload measured 4.870,
-for 32,629 cells without buffers against 27,990 at four.
+for 32,629 cells without buffers against 27,990 at four. With the flow order
+it measures 4.467 over 1,296 flows (72 groups, 18 source ports), for 33,828
+cells without buffers. Most of the loss is the hold itself, because a held
+descriptor also holds the ones behind it.
 
 Floorplan
 ---------
@@ -319,13 +366,14 @@ are written into the flow's settings. At five lanes, 1.955 mm2 of macros and
 
 - Each column stacks six 512x64 macros (784.48 x 191.34 um) as pairs whose
   pinless edges face each other across a 7.56 um gap, which a hard blockage
-  fills. Every pin edge faces one of three channels of 110 um: ch1 (group
+  fills. Every pin edge faces one of three channels of 140 um: ch1 (group
   table), ch2 (banks 0 and 2) and ch3 (banks 1 and 3). Each channel carries
   about 290 nets east-west to the spine (a bank's 128 captured read bits,
-  its 128 write-data bits, addresses and controls); at 90 um they spilled
-  over the macros in global routing. The macro under a
+  its 128 write-data bits, addresses and controls). At 90 um they spilled
+  over the macros in global routing, and at 110 um they still overflowed at
+  the mouths of ch2, beside the densest part of the spine. The macro under a
   channel is mirrored (MX, pins up) and the one over it upright (R0, pins
-  down). The column is about 1.49 mm tall and is centred, so rows run along
+  down). The column is about 1.58 mm tall and is centred, so rows run along
   the core's north and south edges.
 - The spine between the columns is about 1.22 mm wide and runs to the south
   edge. The two queue macros sit in its north part, pin edges facing across a
@@ -344,9 +392,15 @@ are written into the flow's settings. At five lanes, 1.955 mm2 of macros and
 - Signals route on Metal2 to Metal5. Metal1 carries the rails, Metal5 the
   east-west straps and TopMetal1 the north-south straps that are the block's
   supply pins. TopMetal2 belongs to the chip.
-- A repair buffer that sits in one channel and drives pins in another has
-  no legal path over the macros between them, so the flow moves such cells
-  to the spine end of their channel after each repair.
+- Metal2 to Metal4 are blocked over the macros, so a net can pass from one
+  gap of a column to another only through the spine. The flow splits every
+  net with pins in two gaps of one column (the write data that banks 0 and 1
+  share, for one) with a buffer at the mouth of each gap that the driver is
+  not in, and moves a cell that drives nothing in its own gap to the spine
+  end of that gap. Clock nets are split once, after the tree, with a clock
+  buffer. Without this, 85 write-data nets and five clock nets ran straight
+  over two macros and global route overflowed by 4,616 (r08); with it and
+  140 um channels the overflow after two iterations was 55 (r10).
 
 Clocks, scan and power
 ----------------------

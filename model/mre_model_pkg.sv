@@ -116,6 +116,14 @@ package mre_model_pkg;
       reset_registers();
     endfunction
 
+    // A core reset can disturb stored entries, so nothing written before it is predicted from.
+    function void forget_tables();
+      group_table.delete();
+      list_table.delete();
+      group_other.delete();
+      list_other.delete();
+    endfunction
+
     function void reset_registers();
       module_id = '0;
       east_port = 6'd63;

@@ -84,12 +84,15 @@ module mre #(
   logic         head_take;
   logic         look_valid;
   logic [20:0]  look_handle;
+  logic [9:0]   look_group;
   logic [2:0]   look_src_module;
   logic [5:0]   look_src_port;
   logic [7:0]   look_carried;
   logic         look_gen;
   logic [127:0] look_entry;
   logic         look_leave;
+  logic         look_load;
+  logic [FLOW_BITS-1:0] next_flow;
   logic         skid_valid;
   logic         hold_gen0;
   logic         hold_gen1;
@@ -102,6 +105,8 @@ module mre #(
   logic [LANES-1:0]                   lane_free;
   logic [LANES-1:0]                   ctx_gen0;
   logic [LANES-1:0]                   ctx_gen1;
+  logic [LANES-1:0][CONTEXTS-1:0]     ctx_busy;
+  logic [LANES-1:0][CONTEXTS-1:0][FLOW_BITS-1:0] ctx_flow;
   logic [LANES-1:0]                   wi_valid;
   work_item_t                         wi_item;
   logic [LANES-1:0]                   req_valid;
@@ -225,6 +230,7 @@ module mre #(
     .tbl_rdata       (group_rdata),
     .look_valid      (look_valid),
     .look_handle     (look_handle),
+    .look_group      (look_group),
     .look_src_module (look_src_module),
     .look_src_port   (look_src_port),
     .look_carried    (look_carried),
@@ -232,6 +238,8 @@ module mre #(
     .look_entry      (look_entry),
     .look_leave      (look_leave),
     .skid_valid      (skid_valid),
+    .look_load       (look_load),
+    .next_flow       (next_flow),
     .hold_gen0       (hold_gen0),
     .hold_gen1       (hold_gen1),
     .ctx_gen0        (ctx_gen0),
@@ -242,6 +250,7 @@ module mre #(
   // PRUNE AND DISPATCH
   mre_prune prune (
     .handle             (look_handle),
+    .group              (look_group),
     .src_module         (look_src_module),
     .src_port           (look_src_port),
     .carried            (look_carried),
@@ -269,9 +278,13 @@ module mre #(
     .look_group_parity (look_group_parity),
     .look_loop         (look_loop),
     .look_mismatch     (look_mismatch),
+    .look_load         (look_load),
+    .next_flow         (next_flow),
     .look_leave        (look_leave),
     .skid_valid        (skid_valid),
     .lane_free         (lane_free),
+    .ctx_busy          (ctx_busy),
+    .ctx_flow          (ctx_flow),
     .wi_valid          (wi_valid),
     .wi_item           (wi_item),
     .hold_gen0         (hold_gen0),
@@ -292,6 +305,8 @@ module mre #(
       .lane_free      (lane_free[l]),
       .ctx_gen0       (ctx_gen0[l]),
       .ctx_gen1       (ctx_gen1[l]),
+      .ctx_busy       (ctx_busy[l]),
+      .ctx_flow       (ctx_flow[l]),
       .req_valid      (req_valid[l]),
       .req_ptr        (req_ptr[l]),
       .req_grant      (req_grant[l]),

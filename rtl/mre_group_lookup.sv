@@ -23,6 +23,7 @@ module mre_group_lookup #(
   // LOOKUP RESULT
   output logic                          look_valid,
   output logic [20:0]                   look_handle,
+  output logic [9:0]                    look_group,
   output logic [2:0]                    look_src_module,
   output logic [5:0]                    look_src_port,
   output logic [7:0]                    look_carried,
@@ -30,6 +31,10 @@ module mre_group_lookup #(
   output logic [127:0]                  look_entry,
   input  logic                          look_leave,
   input  logic                          skid_valid,
+  output logic                          look_load,
+
+  // FLOW OF THE READ STAGE
+  output logic [mre_pkg::FLOW_BITS-1:0] next_flow,
 
   // DRAIN
   input  logic                          hold_gen0,
@@ -47,6 +52,7 @@ module mre_group_lookup #(
   logic        read_row;
   logic        read_gen;
   logic [20:0] read_handle;
+  logic [8:0]  read_group;      // bit 9 is read_row
   logic [2:0]  read_src_module;
   logic [5:0]  read_src_port;
   logic [7:0]  read_carried;
@@ -56,6 +62,7 @@ module mre_group_lookup #(
   logic        capture_row;
   logic        capture_gen;
   logic [20:0] capture_handle;
+  logic [8:0]  capture_group;
   logic [2:0]  capture_src_module;
   logic [5:0]  capture_src_port;
   logic [7:0]  capture_carried;
@@ -105,6 +112,7 @@ module mre_group_lookup #(
       read_row <= 1'b0;
       read_gen <= 1'b0;
       read_handle <= 21'd0;
+      read_group <= 9'd0;
       read_src_module <= 3'd0;
       read_src_port <= 6'd0;
       read_carried <= 8'd0;
@@ -123,6 +131,7 @@ module mre_group_lookup #(
         read_row <= head_data[DESC_GROUP_LSB + 9];
         read_gen <= generation;
         read_handle <= head_data[DESC_HANDLE_LSB +: 21];
+        read_group <= head_data[DESC_GROUP_LSB +: 9];
         read_src_module <= head_data[DESC_SRC_MODULE_LSB +: 3];
         read_src_port <= head_data[DESC_SRC_PORT_LSB +: 6];
         read_carried <= head_data[DESC_CARRIED_LSB +: 8];
@@ -138,6 +147,7 @@ module mre_group_lookup #(
       capture_row <= 1'b0;
       capture_gen <= 1'b0;
       capture_handle <= 21'd0;
+      capture_group <= 9'd0;
       capture_src_module <= 3'd0;
       capture_src_port <= 6'd0;
       capture_carried <= 8'd0;
@@ -148,6 +158,7 @@ module mre_group_lookup #(
         capture_row <= read_row;
         capture_gen <= read_gen;
         capture_handle <= read_handle;
+        capture_group <= read_group;
         capture_src_module <= read_src_module;
         capture_src_port <= read_src_port;
         capture_carried <= read_carried;
@@ -215,11 +226,14 @@ module mre_group_lookup #(
   // LOOKUP RESULT
   assign look_valid = capture_valid & ~capture_command;
   assign look_handle = capture_handle;
+  assign look_group = {capture_row, capture_group};
   assign look_src_module = capture_src_module;
   assign look_src_port = capture_src_port;
   assign look_carried = capture_carried;
   assign look_gen = capture_gen;
   assign look_entry = capture_row ? row_entry[1] : row_entry[0];
+  assign look_load = capture_load;
+  assign next_flow = {read_row, read_group, read_src_module, read_src_port};
 
   // COMMAND COMPLETION
   always_ff @(posedge clk or negedge rst_n) begin

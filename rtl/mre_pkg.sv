@@ -16,6 +16,7 @@ package mre_pkg;
   localparam int DESC_SRC_MODULE_LSB = 14;
   localparam int DESC_SRC_PORT_LSB = 8;
   localparam int DESC_CARRIED_LSB = 0;
+  localparam int FLOW_BITS = 19;  // group ID, source module, source port
 
   // COPY RECORD
   localparam int RECORD_BITS = 40;
@@ -39,6 +40,8 @@ package mre_pkg;
   // WORK ITEM
   typedef struct packed {
     logic [20:0] handle;
+    logic [9:0] group;
+    logic [2:0] src_module;
     logic suppress;
     logic [5:0] src_port;
     logic walk;

@@ -2,6 +2,7 @@
 module mre_prune (
   // DESCRIPTOR AND ENTRY
   input  logic [20:0]               handle,
+  input  logic [9:0]                group,
   input  logic [2:0]                src_module,
   input  logic [5:0]                src_port,
   input  logic [7:0]                carried,
@@ -85,6 +86,8 @@ module mre_prune (
   // only when both directions have a copy.
   always_comb begin
     item.handle = handle;
+    item.group = group;
+    item.src_module = src_module;
     item.suppress = ~stack;
     item.src_port = src_port;
     item.walk = ~blocked & own_table & (own_carried | ~stack);

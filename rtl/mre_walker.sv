@@ -12,6 +12,8 @@ module mre_walker
   output logic                   lane_free,
   output logic                   ctx_gen0,
   output logic                   ctx_gen1,
+  output logic [CONTEXTS-1:0]    ctx_busy,
+  output logic [CONTEXTS-1:0][FLOW_BITS-1:0] ctx_flow,
 
   // LIST REQUEST
   output logic                   req_valid,
@@ -129,6 +131,9 @@ module mre_walker
   endfunction
 
   // CONTEXT STATE
+  // A context stays busy until its descriptor's last record is taken, also
+  // while its final entry sits in the expander, because its flow tag must
+  // stay valid for the dispatch until then.
   logic [CONTEXTS-1:0] busy;
   logic [CONTEXTS-1:0] need;           // pointer waits for the request register
   logic [CONTEXTS-1:0] stack0_pending;
@@ -137,6 +142,8 @@ module mre_walker
   logic [CONTEXTS-1:0] slot_valid;
 
   logic [20:0]      ctx_handle [CONTEXTS];
+  logic [9:0]       ctx_group [CONTEXTS];
+  logic [2:0]       ctx_src_module [CONTEXTS];
   logic             ctx_suppress [CONTEXTS];
   logic [5:0]       ctx_src_port [CONTEXTS];
   logic             ctx_walk [CONTEXTS];
@@ -152,9 +159,6 @@ module mre_walker
   // EXPANDER STATE
   logic                exp_valid;
   logic [CTX_BITS-1:0] exp_ctx;
-  logic [20:0]         exp_handle;
-  logic                exp_gen;
-  logic                exp_holds;  // context stays busy until the last record
   entry_t              expander;
 
   // REQUEST AND TAG STATE
@@ -181,9 +185,9 @@ module mre_walker
     for (int c = 0; c < CONTEXTS; c++) begin
       ctx_gen0 = ctx_gen0 | (busy[c] & ~ctx_gen[c]);
       ctx_gen1 = ctx_gen1 | (busy[c] & ctx_gen[c]);
+      ctx_flow[c] = {ctx_group[c], ctx_src_module[c], ctx_src_port[c]};
     end
-    ctx_gen0 = ctx_gen0 | (exp_valid & ~exp_gen);
-    ctx_gen1 = ctx_gen1 | (exp_valid & exp_gen);
+    ctx_busy = busy;
   end
 
   // WORK ITEM LOAD
@@ -267,7 +271,7 @@ module mre_walker
 
     exp_last = expander.releasing | (expander.rest_zero & ~expander.release_after);
     exp_record = '0;
-    exp_record[RECORD_HANDLE_LSB +: 21] = exp_handle;
+    exp_record[RECORD_HANDLE_LSB +: 21] = ctx_handle[exp_ctx];
     exp_record[RECORD_PORT_LSB +: 6] = expander.port;
     exp_record[RECORD_INFO_LSB +: 12] = expander.releasing ? 12'd0 : expander.encap;
     exp_record[RECORD_LAST] = expander.ends_walk & exp_last;
@@ -291,8 +295,6 @@ module mre_walker
   logic [CONTEXTS-1:0] slot_write;
   entry_t              exp_next;
   logic [CTX_BITS-1:0] exp_ctx_next;
-  logic                exp_holds_next;
-  logic [CONTEXTS-1:0] handed_over;
 
   always_comb begin
     exp_from_slot = exp_free & (|slot_valid);
@@ -316,14 +318,6 @@ module mre_walker
         exp_ctx_next = CTX_BITS'(c);
       end
     end
-
-    // A context whose final entry enters the expander is free for the next
-    // work item at once, unless its stack records are still waiting.
-    for (int c = 0; c < CONTEXTS; c++) begin
-      handed_over[c] = exp_load & (exp_ctx_next == CTX_BITS'(c)) & exp_next.ends_walk
-                     & ~stack0_pending[c] & ~stack1_pending[c];
-    end
-    exp_holds_next = exp_load ? ~(|handed_over) : exp_holds;
   end
 
   // REQUEST SELECTION
@@ -389,6 +383,8 @@ module mre_walker
     );
 
     logic [20:0] handle;
+    logic [9:0]  group;
+    logic [2:0]  src_module;
     logic        suppress;
     logic [5:0]  src_port;
     logic        walk;
@@ -405,6 +401,8 @@ module mre_walker
     always_ff @(posedge item_clk or negedge rst_n) begin
       if (!rst_n) begin
         handle <= '0;
+        group <= '0;
+        src_module <= '0;
         suppress <= 1'b0;
         src_port <= '0;
         walk <= 1'b0;
@@ -415,6 +413,8 @@ module mre_walker
         gen <= 1'b0;
       end else begin
         handle <= wi.handle;
+        group <= wi.group;
+        src_module <= wi.src_module;
         suppress <= wi.suppress;
         src_port <= wi.src_port;
         walk <= wi.walk;
@@ -450,6 +450,8 @@ module mre_walker
     end
 
     assign ctx_handle[c] = handle;
+    assign ctx_group[c] = group;
+    assign ctx_src_module[c] = src_module;
     assign ctx_suppress[c] = suppress;
     assign ctx_src_port[c] = src_port;
     assign ctx_walk[c] = walk;
@@ -494,7 +496,7 @@ module mre_walker
               busy[c] <= 1'b0;
             end
           end
-          if (handed_over[c] | (exp_done & expander.ends_walk & exp_holds & (exp_ctx == CTX_BITS'(c)))) begin
+          if (exp_done & expander.ends_walk & (exp_ctx == CTX_BITS'(c))) begin
             busy[c] <= 1'b0;
           end
         end
@@ -510,17 +512,9 @@ module mre_walker
     if (!rst_n) begin
       expander <= '0;
       exp_ctx <= '0;
-      exp_handle <= '0;
-      exp_gen <= 1'b0;
-      exp_holds <= 1'b0;
     end else if (exp_load || exp_advance) begin
       expander <= exp_next;
       exp_ctx <= exp_ctx_next;
-      exp_holds <= exp_holds_next;
-      if (exp_load) begin
-        exp_handle <= ctx_handle[exp_ctx_next];
-        exp_gen <= ctx_gen[exp_ctx_next];
-      end
     end
   end
 

@@ -44,6 +44,7 @@ module mre_tb;
     longint last_edge;
     longint entry_edges[int];   // launch edge of the first copy of each walk position
     int entry_sizes[int];
+    bit order_reported;         // a port order failure of this descriptor was reported
 
     function new(logic [47:0] value, longint accepted_at, int position_in_stream);
       descriptor = value;
@@ -156,6 +157,12 @@ module mre_tb;
   longint window_records;
   longint window_cycles;
 
+  // Flow order: a flow is one source module, source port and group, keyed by descriptor bits 26:8
+  int flow_open[int][$];          // handles in acceptance order, until their last record
+  logic [47:0] flow_closing[$];   // descriptors whose last record was presented at this edge
+  int port_order[int];            // per flow and port, acceptance order of the latest record
+  int flow_spread;                // source port rotation of the directed cases
+
   // FAILURE REPORTING
   function automatic void fail(string message);
     errors++;
@@ -225,6 +232,9 @@ module mre_tb;
       for (int l = 0; l < LANES; l++)
         if (qm_enq_valid[l])
           check_record(l, qm_enq_data[40*l +: 40]);
+      foreach (flow_closing[i])
+        flow_close(flow_closing[i]);
+      flow_closing.delete();
 
       if (inflight.size() == 0 && pending.size() == 0)
         idle_cycles++;
@@ -252,6 +262,7 @@ module mre_tb;
   always @(negedge core_rst_n) begin
     inflight.delete();
     pending.delete();
+    flow_forget();
     qm_desc_valid <= 1'b0;
     enable_off = 1;
     enable_on = 0;
@@ -260,8 +271,12 @@ module mre_tb;
       expected_errors[k] = 0;
     foreach (stage_shadow[w])
       stage_shadow[w] = '0;
-    if (model != null)
+    if (model != null) begin
       model.reset_registers();
+      model.forget_tables();
+    end
+    foreach (entry_used[i])
+      entry_used[i] = 0;
   end
 
   function automatic void accept(logic [47:0] descriptor);
@@ -286,7 +301,60 @@ module mre_tb;
     item.phase = group_phase;
     item.options = outcomes;
     inflight[handle] = item;
+    flow_open[flow_key(descriptor)].push_back(int'(handle));
     accepted_count++;
+  endfunction
+
+  function automatic int flow_key(logic [47:0] descriptor);
+    return int'(descriptor[26:8]);
+  endfunction
+
+  function automatic void flow_close(logic [47:0] descriptor);
+    int key;
+    int handle;
+    int handles[$];
+    key = flow_key(descriptor);
+    handle = int'(descriptor[47:27]);
+    if (!flow_open.exists(key))
+      return;
+    handles = flow_open[key];
+    foreach (handles[i])
+      if (handles[i] == handle) begin
+        handles.delete(i);
+        break;
+      end
+    if (handles.size() == 0)
+      flow_open.delete(key);
+    else
+      flow_open[key] = handles;
+  endfunction
+
+  function automatic void flow_forget();
+    flow_open.delete();
+    flow_closing.delete();
+    port_order.delete();
+  endfunction
+
+  // A descriptor starts only after every earlier descriptor of its flow has presented its last record. A last
+  // record in the same cycle as the later first record counts as late, because the later walk must have been
+  // dispatched several edges before.
+  function automatic void check_flow(tracker item, logic [39:0] record);
+    int key;
+    int port_key;
+    key = flow_key(item.descriptor);
+    if (item.position == 0 && flow_open.exists(key) && flow_open[key][0] != int'(item.descriptor[47:27]))
+      fail($sformatf("descriptor 0x%012h starts before handle %0d of its flow (group %0d, source %0d/%0d) has ended",
+                     item.descriptor, flow_open[key][0], item.descriptor[26:17], item.descriptor[16:14],
+                     item.descriptor[13:8]));
+    port_key = (key << 6) | int'(record[18:13]);
+    if (port_order.exists(port_key) && port_order[port_key] > item.order) begin
+      if (!item.order_reported)
+        fail($sformatf("port %0d gets a record of descriptor 0x%012h after one of a later descriptor of its flow",
+                       record[18:13], item.descriptor));
+      item.order_reported = 1;
+    end else begin
+      port_order[port_key] = item.order;
+    end
   endfunction
 
   // A pending table write can reach descriptors already waiting in the queue, so their outcomes are widened.
@@ -323,6 +391,7 @@ module mre_tb;
       return;
     end
     item = inflight[handle];
+    check_flow(item, record);
 
     if (item.lane < 0) begin
       item.lane = lane;
@@ -341,6 +410,7 @@ module mre_tb;
       else
         fail($sformatf("lane %0d record after the last of descriptor 0x%012h: %s", lane, item.descriptor,
                        describe(record)));
+      flow_close(item.descriptor);
       inflight.delete(handle);
       return;
     end
@@ -362,6 +432,7 @@ module mre_tb;
         expected_errors[matched[0].error]++;
       if (keep_finished)
         finished[handle] = item;
+      flow_closing.push_back(item.descriptor);
       inflight.delete(handle);
       completed_count++;
     end
@@ -611,6 +682,12 @@ module mre_tb;
                              carried);
     endfunction
 
+    // Descriptors of distinct flows: source ports 52 to 63 hold no copy, over consecutive group aliases
+    function logic [47:0] spread(int group, int aliases = 1);
+      flow_spread++;
+      return front_port(group + (flow_spread / 12) % aliases, 52 + flow_spread % 12);
+    endfunction
+
     function void send(logic [47:0] descriptor);
       pending.push_back(descriptor);
     endfunction
@@ -633,6 +710,7 @@ module mre_tb;
                    inflight[h].descriptor, inflight[h].position, inflight[h].options[0].records.size());
         pending.delete();
         inflight.delete();
+        flow_forget();
       end
       wait_cycles(12);
     endtask
@@ -678,7 +756,7 @@ module mre_tb;
       credit_hold = '1;
       count = (LANES * CREDITS) / copies_each + 2 * LANES;
       for (int i = 0; i < count; i++)
-        send(front_port(group, 63));
+        send(spread(group));
       wait_cycles(200);
       for (int l = 0; l < LANES; l++)
         if (outstanding[l] != CREDITS)
@@ -947,8 +1025,10 @@ module mre_tb;
           bitmaps.push_back(random_bitmap(1 + (i + bank) % 4, 40));
           encaps.push_back(12'($urandom));
         end
-        if (bank == 4)
+        if (bank == 4) begin
           bitmaps[0] = 52'(1) << 7;
+          bitmaps[1] = (52'(1) << 21) | (52'(1) << 33);
+        end
         write_chain(pointers, bitmaps, encaps);
         write_group(10 + bank, group_entry(8'h02, pointers[0], 3'd1));
       end
@@ -964,9 +1044,12 @@ module mre_tb;
         check_entry_spacing(item, $sformatf("list from bank %0d", bank));
       end
 
-      // Head emptied by suppression
+      // Head holding only the source port, then an entry with copies: first record at exactly E12
       send_alone(front_port(14, 7), item);
       check_first(item, 13, "head emptied by suppression");
+      if (item != null && item.first_edge - item.accept_edge != 12)
+        fail($sformatf("head emptied by suppression: first record at E%0d, not E12",
+                       item.first_edge - item.accept_edge));
       check_entry_spacing(item, "list after an emptied head");
 
       // Stack copies first, release only, no walk
@@ -982,7 +1065,7 @@ module mre_tb;
       // Back-to-back descriptors: contexts of one lane reading different banks on consecutive cycles
       for (int round = 0; round < 6; round++) begin
         for (int i = 0; i < 2 * LANES + round; i++)
-          send(front_port(10 + (i % 5), (i % 3 == 0) ? 7 : 45));
+          send(front_port(10 + (i % 5), (i % 3 == 0) ? 7 : 40 + i % 10));
         wait_cycles($urandom_range(30, 10));
       end
       wait_idle();
@@ -1044,7 +1127,19 @@ module mre_tb;
 
       // Own bit clear in the table: mismatch for stack descriptors carrying it
       write_group(107, group_entry(8'h09, good_head, 3'd2));
+      write_group(108, group_entry(8'hC7, good_head, 3'd2));
       enable(1);
+
+      // Source fields: one group and source module, told apart by the source port alone
+      send_alone(front_port(108, 9), item);
+      send_alone(front_port(108, 7), item);
+      send_alone(from_stack(108, 1, 5, 8'hC7), item);
+      send_alone(from_stack(108, 0, 5, 8'hC7), item);
+      send_alone(make_descriptor(new_handle(), 10'd108, 3'd5, 6'd9, 8'hC7), item);
+      check_counters("source fields");
+      send_alone(from_stack(108, 1, 2, 8'hC7), item);
+      send_alone(from_stack(108, 0, 2, 8'hC7), item);
+      check_counters("frames back at their origin");
 
       // Emptied end entry after copies: 1, 2, 50, 9 then a release record
       send_alone(front_port(100, 7), item);
@@ -1139,8 +1234,10 @@ module mre_tb;
       encaps = '{12'hD01, 12'hD02, 12'hD03, 12'hD04};
       write_chain(pointers, bitmaps, encaps, 0);
       write_group(203, group_entry(8'h10, pointers[0], 3'd4));
-      for (int i = 0; i < LANES * CONTEXTS; i++)
-        send(front_port(203, (i % 3 == 0) ? 12 : 63));
+      write_group(204, group_entry(8'h10, pointers[0], 3'd4));
+      send(front_port(203, 12));
+      for (int i = 1; i < LANES * CONTEXTS; i++)
+        send(spread(203, 2));
       wait_idle(60000, "cyclic walks in every context");
       check_counters("walk limit in every context");
       check_credits_home("walk limit in every context");
@@ -1159,6 +1256,70 @@ module mre_tb;
           return;
       end
       fail($sformatf("%s: STATUS.drain stays set", what));
+    endtask
+
+    // A walk D looked up before a write to group A stalls on credit, and group B is written before any new
+    // descriptor arrives. Drain must stay set until D's last record and read 0 once 8 cycles have passed.
+    task drain_two_writes(input int walk_group, input int first_group, input int second_group, input string what);
+      logic [47:0] walk;
+      logic [20:0] handle;
+      int lane;
+      int total;
+      int waited;
+
+      wait_idle();
+      keep_finished = 1;
+      credit_hold = '1;
+      walk = spread(walk_group);
+      handle = walk[47:27];
+      send(walk);
+      wait_cycles(60);
+      if (!inflight.exists(handle) || inflight[handle].position != CREDITS) begin
+        fail($sformatf("%s: the walk did not stall after %0d records", what, CREDITS));
+        credit_hold = '0;
+        wait_idle();
+        return;
+      end
+      lane = inflight[handle].lane;
+      total = inflight[handle].options[0].records.size();
+
+      write_group(first_group, model.group_table[first_group]);
+      write_group(second_group, model.group_table[second_group]);
+      for (int i = 0; i < 3; i++) begin
+        drain_expect(1'b1, {what, ": drain after two writes with the walk held"});
+        wait_cycles(40);
+      end
+
+      // One credit at a time, so STATUS is read with exactly one record of the walk left
+      waited = 0;
+      while (inflight.exists(handle) && inflight[handle].position < total - 1 && waited < 4 * total) begin
+        @(negedge core_clk);
+        credit_hold[lane] = 1'b0;
+        @(negedge core_clk);
+        credit_hold[lane] = 1'b1;
+        wait_cycles(6);
+        waited++;
+      end
+      if (!inflight.exists(handle) || inflight[handle].position != total - 1) begin
+        fail($sformatf("%s: the walk did not stop one record before its last", what));
+      end else begin
+        drain_expect(1'b1, {what, ": drain with one record of the walk left"});
+        @(negedge core_clk);
+        credit_hold[lane] = 1'b0;
+        @(negedge core_clk);
+        credit_hold[lane] = 1'b1;
+        waited = 0;
+        while (inflight.exists(handle) && waited < 20) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (inflight.exists(handle))
+          fail($sformatf("%s: the last record did not follow its credit", what));
+        wait_cycles(8);
+        drain_expect(1'b0, {what, ": drain 8 cycles after the walk's last record"});
+      end
+      credit_hold = '0;
+      wait_idle();
     endtask
 
     task test_updates();
@@ -1181,6 +1342,22 @@ module mre_tb;
       bit paused;
 
       configure_plain(3'd0);
+
+      // Two writes behind one stalled walk, first from the reset state, then after one and after no idle write
+      pointers = '{allocate_entry(), allocate_entry(), allocate_entry()};
+      bitmaps = '{random_bitmap(10), random_bitmap(10), random_bitmap(10)};
+      encaps = '{12'h0C1, 12'h0C2, 12'h0C3};
+      write_chain(pointers, bitmaps, encaps);
+      write_group(320, group_entry(8'h01, pointers[0], 3'd0));
+      write_group(321, group_entry(8'h01, pointers[1], 3'd0));
+      write_group(322, group_entry(8'h00, pointers[2], 3'd0));
+      enable(1);
+      drain_two_writes(320, 320, 321, "two writes behind a walk");
+      write_group(322, model.group_table[322]);
+      drain_two_writes(320, 322, 321, "two writes after an idle write");
+      drain_two_writes(320, 321, 320, "two writes again");
+      enable(0);
+
       build_list(3, 1, 3, PORTS, old_head);
       write_group(300, group_entry(8'h01, old_head, 3'd0));
       build_list(4, 1, 3, PORTS, short_head);
@@ -1195,7 +1372,7 @@ module mre_tb;
         begin
           for (int i = 0; traffic; i++) begin
             if (!paused)
-              send(front_port(300 + (i % 5 == 0), 63));
+              send(front_port(300 + (i % 5 == 0), 52 + i % 12));
             wait_cycles($urandom_range(3, 1));
           end
         end
@@ -1276,9 +1453,9 @@ module mre_tb;
         drain_expect(1'b1, "drain after the rewrite of a stalled group");
 
         // Looked up after the first write and stalled too, then a second write
-        second = front_port(302, 63);
+        second = front_port(302, 62);
         send(second);
-        send(front_port(302, 63));
+        send(front_port(302, 61));
         wait_cycles(40);
         second_lane = inflight.exists(second[47:27]) ? inflight[second[47:27]].lane : -1;
         write_group(301, group_entry(8'h01, short_head, 3'd0));
@@ -1309,6 +1486,7 @@ module mre_tb;
       write_group(312, group_entry(8'h00, long_head, 3'd0));
       build_list(4, 30, 30, PORTS, long_head);
       write_group(313, group_entry(8'h01, long_head, 3'd0));
+      write_group(314, group_entry(8'h01, long_head, 3'd0));
       drain_wait_clear("before the drain rounds");
       drain_behind_stream("first stream round");
       drain_behind_lanes("first held round");
@@ -1342,7 +1520,7 @@ module mre_tb;
       wait_idle();
       credit_hold = '1;
       for (int l = 0; l < LANES; l++) begin
-        descriptor = front_port(310, 63);
+        descriptor = spread(310);
         handles.push_back(descriptor[47:27]);
         send(descriptor);
       end
@@ -1359,7 +1537,7 @@ module mre_tb;
       logic [20:0] old_handles[$];
       stall_before_write(what, old_handles);
       for (int i = 0; i < 600; i++)
-        send(front_port(311, 63));
+        send(spread(311, 2));
       credit_hold = '0;
       wait_done(old_handles, 2000, what);
       wait_cycles(8);
@@ -1377,7 +1555,7 @@ module mre_tb;
       int held_lane;
       stall_before_write(what, old_handles);
       for (int i = 0; i < LANES * CONTEXTS + 15; i++)
-        send(front_port(313, 63));
+        send(spread(313, 2));
       wait_cycles(80);
       drain_expect(1'b1, {what, ": drain while old walks are held and later descriptors wait"});
 
@@ -1449,16 +1627,16 @@ module mre_tb;
         credit_hold = '1;
         for (int i = 0; i < busy * LANES; i++) begin
           copies = CREDITS / busy + ((i / LANES) < (CREDITS % busy) ? 1 : 0);
-          send(front_port(group_by_copies[copies], 63));
+          send(spread(group_by_copies[copies]));
         end
         wait_cycles(30);
         for (int l = 0; l < LANES; l++)
-          send(front_port(410, 63));
+          send(spread(410));
         wait_cycles(120);
         credit_hold = '0;
         wait_cycles(20);
         for (int i = 0; i < 2 * LANES; i++)
-          send(front_port(410, 63));
+          send(spread(410));
       end
       wait_idle();
 
@@ -1467,9 +1645,114 @@ module mre_tb;
       drain_wait_clear("after stack copies were held in every context");
     endtask
 
+    // FLOW ORDER
+    // The first descriptor, a long walk, stalls on its lane. A second one of its flow must not start while other
+    // lanes have credit, and one of another flow, accepted after the second, waits behind it. Any lane choice
+    // shows a missing hold: on another lane the second walk presents at once, and on the first one's lane the
+    // expander interleaves the two.
+    task flow_order_held(input int group);
+      logic [47:0] first;
+      logic [47:0] second;
+      logic [47:0] other;
+      int first_lane;
+      int waited;
+      int lanes_taken[$];
+      for (int round = 0; round < 2 * LANES; round++) begin
+        wait_idle();
+        keep_finished = 1;
+        finished.delete();
+        if (round % 3 == 2)
+          first = from_stack(group, round % 2, 3, 8'h40);
+        else
+          first = front_port(group, 48 + round % 2);
+        second = {new_handle(), first[26:0]};
+        other = front_port(group, 40 + round % 8);
+
+        send(first);
+        waited = 0;
+        while (!(inflight.exists(first[47:27]) && inflight[first[47:27]].lane >= 0) && waited < 100) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (!inflight.exists(first[47:27]) || inflight[first[47:27]].lane < 0) begin
+          fail("flow order: the first descriptor did not start");
+          continue;
+        end
+        first_lane = inflight[first[47:27]].lane;
+
+        // Starve the first walk's lane alone, or every lane but one other
+        if (round % 2 == 0)
+          credit_hold = LANES'(1) << first_lane;
+        else
+          credit_hold = ~(LANES'(1) << ((first_lane + 1 + (round / 2) % (LANES - 1)) % LANES));
+        send(second);
+        send(other);
+        wait_cycles(80);
+        if (pending.size() != 0)
+          fail("flow order: the later descriptors were not accepted while the first was stalled");
+        if (!inflight.exists(first[47:27]))
+          fail("flow order: the first descriptor did not stall on its starved lane");
+        credit_hold = '0;
+        wait_idle();
+
+        if (finished.exists(first[47:27]) && finished.exists(second[47:27]) && finished.exists(other[47:27])) begin
+          if (finished[other[47:27]].first_edge <= finished[first[47:27]].last_edge)
+            fail($sformatf("flow order: descriptor 0x%012h, accepted behind a held one, started before the hold ended",
+                           other));
+          lanes_taken.push_back(first_lane);
+          lanes_taken.push_back(finished[second[47:27]].lane);
+        end
+      end
+      $write("flow order: lanes of the first and second walk in each round:");
+      for (int i = 0; i + 1 < lanes_taken.size(); i += 2)
+        $write(" %0d/%0d", lanes_taken[i], lanes_taken[i + 1]);
+      $display("");
+
+      // One flow back to back and with up to three other flows between, all waiting together, so that the
+      // later descriptor is looked up while the earlier one is being dispatched
+      for (int gap = 0; gap < 4; gap++) begin
+        wait_idle();
+        if (gap == 3)
+          first = from_stack(group, 1, 4, 8'h40);
+        else
+          first = front_port(group, 48 + gap % 2);
+        send(first);
+        for (int i = 0; i < gap; i++)
+          send(front_port(group, 40 + i));
+        send({new_handle(), first[26:0]});
+        send({new_handle(), first[26:0]});
+      end
+      wait_idle();
+      keep_finished = 0;
+      finished.delete();
+    endtask
+
+    // Pairs of one flow arrive back to back while slow walks without copies keep the first contexts of every
+    // lane busy, so that the first of a pair is loaded into each context in turn as its partner is looked up.
+    // A release-only descriptor after each pair moves the first of the next pair on to another lane.
+    task flow_pairs(input int pair_group, input int slow_group, input int release_group);
+      logic [47:0] first;
+      for (int busy = 0; busy < CONTEXTS; busy++) begin
+        wait_idle();
+        for (int i = 0; i < busy * LANES; i++)
+          send(spread(slow_group, 2));
+        wait_cycles(30);
+        for (int pair = 0; pair < 4 * LANES; pair++) begin
+          first = front_port(pair_group + pair % 2, 40 + pair % 8);
+          send(first);
+          send({new_handle(), first[26:0]});
+          send(spread(release_group));
+        end
+      end
+      wait_idle();
+    endtask
+
     // CREDITS AND THE QUEUE
     task test_credits();
       int head;
+      int pointers[$];
+      logic [51:0] bitmaps[$];
+      logic [11:0] encaps[$];
       int waited;
       int previous;
       int in_flight_full;
@@ -1479,7 +1762,30 @@ module mre_tb;
       write_group(400, group_entry(8'h40, head, 3'd6));
       build_list(1, 2, 2, PORTS, head);
       write_group(401, group_entry(8'h40, head, 3'd6));
+      for (int g = 420; g < 424; g++)
+        write_group(g, group_entry(8'h40, head, 3'd6));
+
+      // Flow order: a long walk, slow walks without copies, short pairs and release records. The slow entries
+      // differ in their next pointer alone, so each takes one staging word.
+      build_list(4, 12, 12, 40, head);
+      write_group(402, group_entry(8'h40, head, 3'd6));
+      for (int i = 0; i < 150; i++) begin
+        pointers.push_back(allocate_entry());
+        bitmaps.push_back(52'd0);
+        encaps.push_back(12'h0);
+      end
+      write_chain(pointers, bitmaps, encaps);
+      head = pointers[0];
+      write_group(403, group_entry(8'h40, head, 3'd6));
+      write_group(404, group_entry(8'h40, head, 3'd6));
+      write_group(407, group_entry(8'h00, head, 3'd6));
+      build_list(2, 4, 4, 40, head);
+      write_group(405, group_entry(8'h40, head, 3'd6));
+      write_group(406, group_entry(8'h40, head, 3'd6));
       enable(1);
+
+      flow_order_held(402);
+      flow_pairs(405, 403, 407);
 
       // Starved lanes stop at exactly CREDITS records outstanding
       probe_credits("starvation", 400, 24);
@@ -1487,7 +1793,7 @@ module mre_tb;
       // One credit releases one record, within two edges of its sampling plus the output register
       credit_hold = '1;
       for (int i = 0; i < 2 * LANES; i++)
-        send(front_port(400, 63));
+        send(spread(400));
       wait_cycles(150);
       for (int round = 0; round < 2 * LANES; round++) begin
         int lane;
@@ -1511,12 +1817,12 @@ module mre_tb;
       credit_delay_min = 0;
       credit_delay_max = 0;
       for (int i = 0; i < 40; i++)
-        send(front_port(400, 63));
+        send(spread(400));
       wait_idle();
       credit_delay_min = 0;
       credit_delay_max = 2;
       for (int i = 0; i < 40; i++)
-        send(front_port(400 + (i % 2), 63));
+        send(spread(400 + (i % 2)));
       wait_idle();
       credit_delay_min = 1;
       credit_delay_max = 6;
@@ -1527,7 +1833,7 @@ module mre_tb;
       // Full queue: ready falls only after the queue, input register and contexts are full
       credit_hold = '1;
       for (int i = 0; i < QUEUE_DEPTH + 80; i++)
-        send(front_port(401, 63));
+        send(spread(420, 4));
       waited = 0;
       while (waited < 60) begin
         previous = accepted_count;
@@ -1610,12 +1916,17 @@ module mre_tb;
         reg_expect(STAGE0 + 10'(w), 32'd0, "staging after core reset");
       check_counters("after core reset");
 
-      // Tables keep their contents
-      expect_table(0, 500, "group table across the core reset");
-      expect_table(1, heads[1], "list across the core reset");
-
-      // Reconfigured and enabled: the waiting descriptor goes first, credits reloaded
+      // Table contents are undefined after a core reset, so every entry in use is written again
       configure(module_id, 6'd50, 6'd51, east_mask, west_mask);
+      build_groups(0, 16, module_id, 4, 6);
+      for (int i = 0; i < 4; i++) begin
+        build_list(3, 8, 8, PORTS, heads[i]);
+        write_group(500 + i, group_entry(8'hFF, heads[i], module_id));
+      end
+      expect_table(0, 500, "group table rewritten after the core reset");
+      expect_table(1, heads[1], "list rewritten after the core reset");
+
+      // Enabled: the waiting descriptor goes first, credits reloaded
       enable(1);
       wait_idle();
       probe_credits("credits reloaded by the core reset", 501, 24);
@@ -1727,6 +2038,10 @@ module mre_tb;
 
     // SUSTAINED WORKLOAD
     task test_workload();
+      localparam int FLOW_PORT_FIRST = 32;   // source ports that no list holds
+      localparam int FLOW_PORT_LAST = 49;
+      int lists;
+      int heads[24];
       int groups;
       int head;
       int length;
@@ -1738,25 +2053,35 @@ module mre_tb;
       longint milli;
 
       configure_plain(3'd0);
-      groups = 24;
+      lists = 24;
+      groups = 3 * lists;
       total_entries = 0;
       total_copies = 0;
-      for (int g = 0; g < groups; g++) begin
+      for (int list = 0; list < lists; list++) begin
         int pointers[$];
         logic [51:0] bitmaps[$];
         logic [11:0] encaps[$];
-        length = 2 + (g % 5);
+        length = 2 + (list % 5);
         for (int i = 0; i < length; i++) begin
           pointers.push_back(allocate_entry());
-          bitmaps.push_back(random_bitmap(1 + ((g + i) % 3), 48));
+          bitmaps.push_back(random_bitmap(1 + ((list + i) % 3), FLOW_PORT_FIRST));
           encaps.push_back(12'($urandom));
-          total_copies += 1 + ((g + i) % 3);
+          total_copies += 1 + ((list + i) % 3);
         end
         total_entries += length;
         write_chain(pointers, bitmaps, encaps);
-        write_group(g, group_entry(8'h01, pointers[0], 3'd0));
+        heads[list] = pointers[0];
       end
-      $display("workload lists: %0d groups, %0d entries, %0d copies", groups, total_entries, total_copies);
+
+      // Groups sharing a list have equal entries, so each takes a single command
+      for (int g = 0; g < groups; g++) begin
+        logic [10:0] same_heads[8];
+        foreach (same_heads[m])
+          same_heads[m] = 11'(heads[g % lists]);
+        write_group(g, make_group_entry(8'h01, same_heads));
+      end
+      $display("workload lists: %0d lists, %0d entries, %0d copies, %0d groups, %0d flows", lists, total_entries,
+               total_copies, groups, groups * (FLOW_PORT_LAST - FLOW_PORT_FIRST + 1));
       credit_delay_min = 1;
       credit_delay_max = 6;
       enable(1);
@@ -1767,7 +2092,7 @@ module mre_tb;
           for (int i = 0; i < 1400; i++) begin
             while (pending.size() > 16)
               @(posedge core_clk);
-            send(front_port($urandom_range(groups - 1), 49));
+            send(front_port($urandom_range(groups - 1), $urandom_range(FLOW_PORT_LAST, FLOW_PORT_FIRST)));
           end
         end
         begin
@@ -1816,6 +2141,7 @@ module mre_tb;
     reset_edges = 0;
     cfg_reset_edges = 0;
     core_reset_open = 0;
+    flow_spread = 0;
     window_open = 0;
     window_records = 0;
     window_cycles = 0;
