@@ -17,5 +17,6 @@ ci:
 signoff: finish views
 	signoff run signoff/mre.toml
 	tests/xcheck/run.sh build/signoff/xcheck
+	tests/latency/run.sh build/signoff/latency
 	$(FLOW) check_floorplan check_floorplan_case
 	$(FLOW) scan_sim scan_sim_case SCAN_STAGE=6_final

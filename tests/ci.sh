@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: sign-off's function group, the four-state check, the flow through placement, the early constraint check, the floorplan check and the scan shift simulation.
+# Landing checks: sign-off's function group, the four-state check, the latency case, the flow through placement, the early constraint check, the floorplan check and the scan shift simulation.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,6 +23,7 @@ step() {
 
 step function signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step xcheck tests/xcheck/run.sh build/ci/xcheck
+step latency tests/latency/run.sh build/ci/latency
 step flow make place
 step early signoff run signoff/mre.toml --early build/mre/4_place.odb --out build/ci/early
 step floorplan make check_floorplan
