@@ -17,7 +17,7 @@ export SDC_FILE := $(MODE_SDC)
 # save_image starts the GUI, which needs no display this way.
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan pdn place cts route eco finish views timing_place check_floorplan check_floorplan_case clean picture scan_sim scan_sim_case FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish power_sources views timing_place check_floorplan check_floorplan_case clean picture scan_sim scan_sim_case FORCE
 all: place check_floorplan
 
 # STAGE INPUTS
@@ -124,3 +124,8 @@ scan_sim_case: $(BUILD)/$(SCAN_STAGE).odb
 	  $(OPENROAD) tests/cases/scan_swapped_flops/edit.tcl
 	cd $(ROOT) && ! tests/scan/run.sh $(BUILD)/scan_case/swapped.v $(BUILD)/scan_chains.txt $(BUILD)/scan_case \
 	  > $(BUILD)/scan_case.log 2>&1 && grep -q "SCAN FAIL chain 2 " $(BUILD)/scan_case.log
+
+# POWER SOURCES
+# Prints sign-off's feed points for signoff/mre.toml from the power grid.
+power_sources: $(BUILD)/3_pdn.odb
+	@cd $(ROOT) && POWER_DESIGN=$< $(OPENROAD) $(SCRIPTS)/power_sources.tcl 2> /dev/null | sed -n '/^# Feed points/,$$p'

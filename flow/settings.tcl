@@ -147,6 +147,7 @@ set sram_clock_pins {A_CLK B_CLK}
 set hold_margin 0.05
 
 # ROUTING
+set congestion_iterations 10
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10

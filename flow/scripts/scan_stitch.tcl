@@ -26,13 +26,62 @@ proc source_port {net} {
 proc serpentine {flops} {
   set by_y [lsort -real -index 2 $flops]
   set half [expr {[llength $by_y] / 2}]
-  set east [lsort -real -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
-  set west [lsort -real -decreasing -index 1 [lrange $by_y $half end]]
+  set east [queue_run [lsort -real -index 1 [lrange $by_y 0 [expr {$half - 1}]]] east]
+  set west [queue_run [lsort -real -decreasing -index 1 [lrange $by_y $half end]] west]
   set order {}
   foreach flop [concat $east $west] {
     lappend order [lindex $flop 0]
   }
   return $order
+}
+
+# The flops between the queue macros are reached only round the lower
+# macro's ends, so they form one run that the chain enters and leaves from
+# beyond the end it meets next, never straight over the macro.
+proc queue_run {flops direction} {
+  upvar #0 queue_channel channel
+  if {[llength $channel] == 0} {
+    return $flops
+  }
+  lassign $channel llx urx lly ury
+  set run {}
+  set rest {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    if {$x >= $llx && $x <= $urx && $y >= $lly && $y <= $ury} {
+      lappend run $flop
+    } else {
+      lappend rest $flop
+    }
+  }
+  if {[llength $run] == 0} {
+    return $flops
+  }
+  set index 0
+  foreach flop $rest {
+    set x [lindex $flop 1]
+    incr index
+    if {($direction eq "east" && $x >= $urx) || ($direction eq "west" && $x <= $llx)} {
+      break
+    }
+  }
+  set run [lsort -real [expr {$direction eq "east" ? "-decreasing" : "-increasing"}] -index 1 $run]
+  return [linsert $rest $index {*}$run]
+}
+
+# QUEUE CHANNEL
+# Between the queue macros, within the span of the narrower one.
+set queue_channel {}
+set queue_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $queue_masters} {
+    lappend queue_boxes [$inst getBBox]
+  }
+}
+if {[llength $queue_boxes] == 2} {
+  lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $queue_boxes] lower upper
+  set queue_channel [list [expr {max([$lower xMin], [$upper xMin])}] [expr {min([$lower xMax], [$upper xMax])}] \
+    [$lower yMax] [$upper yMin]]
 }
 
 # SCAN FLOPS BY CLOCK
