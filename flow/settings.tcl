@@ -149,7 +149,7 @@ set hold_margin 0.05
 # ROUTING
 set congestion_iterations 10
 set antenna_diode sg13g2_antennanp
-set antenna_iterations 5
+set antenna_iterations 3
 set antenna_ratio_margin 10
 # Routing runs alone at the end of the flow. Its results repeat only at a
 # fixed thread count.

@@ -14,6 +14,9 @@ foreach lib [set ${corner}_libs] {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+# The timing model would count the clock ports' driving cell into every arc,
+# and the chip's own clock tree drives these pins, so they are ideal here.
+set_drive 0 [get_ports {core_clk cfg_clk}]
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X

@@ -75,18 +75,18 @@ foreach net [dict keys $touched] {
   }
 }
 puts "eco: wires of [dict size $touched] nets removed"
-global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/6_eco_congestion.rpt
 
 # ANTENNAS AND FILL
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin \
+  -allow_congestion
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -output_drc $build_dir/6_eco_drc.rpt -verbose 1
+# The layers come from set_routing_layers.
+detailed_route -output_drc $build_dir/6_eco_drc.rpt -verbose 1
 
 # CHECKS
 check_antennas -report_file $build_dir/6_eco_antenna.rpt

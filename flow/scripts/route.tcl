@@ -37,7 +37,10 @@ estimate_parasitics -global_routing
 report_corners "after global route"
 
 # ANTENNAS
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# The repair reroutes its nets incrementally, which would stop on the
+# overflow left at the channel mouths (GRT-0232) without -allow_congestion.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin \
+  -allow_congestion
 check_placement -verbose
 
 # FILL
@@ -47,9 +50,8 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -output_drc $build_dir/6_route_drc.rpt -verbose 1
+# The layers come from set_routing_layers.
+detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1
 
 # CHECKS
 check_antennas -report_file $build_dir/6_route_antenna.rpt
