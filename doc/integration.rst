@@ -37,8 +37,8 @@ signal may cross the block north to south over a column.
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps (6 um wide at a 100.8 um
-pitch, north to south), which carry both VDD and VSS. The chip's TopMetal2
+The block's supply pins are its TopMetal1 straps (3 um wide, one of each net every 100.8 um,
+north to south), which carry both VDD and VSS. The chip's TopMetal2
 straps must cross every TopMetal1 strap of each net at a pitch of 200 um or
 less. The specification allows 3% static IR drop per rail, and the block has
 one level, so the whole 3% is the block's own, measured from those crossings.

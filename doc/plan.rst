@@ -360,9 +360,8 @@ Floorplan
 
 The outline is a rectangle of 1.6:1 at 50% starting utilization, counted as
 (standard cells + macros) / core area when the floorplan is made. The core's
-width and height come from the synthesized area until RTL freeze, when they
-are written into the flow's settings. At five lanes, 1.955 mm2 of macros and
-0.613 mm2 of cells give a core of 2867.04 x 1795.50 um.
+width and height came from the synthesized area until RTL freeze and are now
+fixed in the flow's settings (see RTL freeze below).
 
 - Each column stacks six 512x64 macros (784.48 x 191.34 um) as pairs whose
   pinless edges face each other across a 7.56 um gap, which a hard blockage
@@ -419,7 +418,7 @@ Clocks, scan and power
   over the middle of a row (laid over a rail of their own net they took a
   via array along their whole length and walled off Metal2 and Metal4),
   Metal5 straps 3 um wide at a 25.2 um pitch over the macros'
-  Metal4 supply pins, and TopMetal1 straps 6 um wide at a 100.8 um pitch.
+  Metal4 supply pins, and TopMetal1 straps 3 um wide, one of each net every 100.8 um.
 
 Budgets
 -------
@@ -441,3 +440,34 @@ Budgets
      - 8.33 - 0.25 - 6.73 x 1.05 = 1.01 ns for wire, setup and OCV, plus the early SRAM clock
    * - bank allocation and address drive (E4)
      - one cycle less MEN setup (up to 0.97 ns) and the early SRAM clock
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares this section. From here on an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit. The frozen design, as the flow's synthesis gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``LANES``, ``CONTEXTS``, ``CREDITS``
+     - 5, 4, 16
+   * - standard cells
+     - 41,601 (33,828 without buffers, 30,886 without buffers and ties)
+   * - flip-flops
+     - 6,578
+   * - standard-cell area
+     - 0.636 mm2 (0.562 mm2 without buffers)
+   * - macros
+     - 14, 1.955 mm2
+   * - core
+     - 2880.00 x 1803.06 um, 5.193 mm2, utilization 0.499 at the floorplan
+   * - die
+     - 2900.16 x 1825.74 um, 5.295 mm2
+
+The core is the 50% rule's outline for these cells, rounded up to whole sites
+and rows, and is written into the flow's settings as ``core_size``.
+

@@ -31,8 +31,8 @@ pdn_inputs := $(ROOT)/$(SCRIPTS)/pdn.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb
 place_inputs := $(ROOT)/$(SCRIPTS)/place.tcl $(ROOT)/$(SCRIPTS)/scan_stitch.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/3_pdn.odb
 cts_inputs := $(ROOT)/$(SCRIPTS)/cts.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/report_clock.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/4_place.odb
 route_inputs := $(ROOT)/$(SCRIPTS)/route.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/5_cts.odb
-eco_inputs := $(ROOT)/$(SCRIPTS)/eco.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/6_route.odb
-finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SETTINGS) $(SDC_FILES) $(BUILD)/6_eco.odb
+eco_inputs := $(ROOT)/$(SCRIPTS)/eco.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/6_route.odb
+finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SETTINGS) $(SDC_FILES) $(BUILD)/6_route.odb
 timing_place_inputs := $(ROOT)/$(SCRIPTS)/report_timing.tcl $(SDC_FILES) $(BUILD)/4_place.odb
 
 # The stamp is rewritten only when the hash differs, so an unchanged
@@ -48,7 +48,7 @@ $(BUILD)/place.hash: $(BUILD)/3_pdn.odb
 $(BUILD)/cts.hash: $(BUILD)/4_place.odb
 $(BUILD)/route.hash: $(BUILD)/5_cts.odb
 $(BUILD)/eco.hash: $(BUILD)/6_route.odb
-$(BUILD)/finish.hash: $(BUILD)/6_eco.odb
+$(BUILD)/finish.hash: $(BUILD)/6_route.odb
 $(BUILD)/timing_place.hash: $(BUILD)/4_place.odb
 
 # STAGES
@@ -66,6 +66,9 @@ $(eval $(call openroad_stage,3_pdn,pdn))
 $(eval $(call openroad_stage,4_place,place))
 $(eval $(call openroad_stage,5_cts,cts))
 $(eval $(call openroad_stage,6_route,route))
+# The eco stage is not yet in the chain: its detailed route stops on a
+# resized cell's pin with no access point (DRT-1231, r12), so the finish
+# stage reads the route stage's database.
 $(eval $(call openroad_stage,6_eco,eco))
 $(eval $(call openroad_stage,6_final,finish))
 
@@ -126,6 +129,7 @@ scan_sim_case: $(BUILD)/$(SCAN_STAGE).odb
 	  > $(BUILD)/scan_case.log 2>&1 && grep -q "SCAN FAIL chain 2 " $(BUILD)/scan_case.log
 
 # POWER SOURCES
-# Prints sign-off's feed points for signoff/mre.toml from the power grid.
+# Writes sign-off's feed points for signoff/mre.toml from the power grid.
 power_sources: $(BUILD)/3_pdn.odb
-	@cd $(ROOT) && POWER_DESIGN=$< $(OPENROAD) $(SCRIPTS)/power_sources.tcl 2> /dev/null | sed -n '/^# Feed points/,$$p'
+	cd $(ROOT) && POWER_DESIGN=$< POWER_SOURCES_FILE=$(BUILD)/power_sources.toml $(OPENROAD) $(SCRIPTS)/power_sources.tcl
+	cat $(BUILD)/power_sources.toml

@@ -27,11 +27,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # FLOORPLAN
 # Utilization counts standard cells and macros over the core, as
-# initialize_floorplan does. The outline follows the synthesized area until
-# RTL freeze, when its core width and height are written here.
+# initialize_floorplan does. The outline followed the synthesized area until
+# RTL freeze, and the frozen RTL's outline (0.499 at the floorplan) is now
+# fixed here.
 set core_utilization 0.50
 set core_aspect 1.6
-set core_size {}
+set core_size {2880.00 1803.06}
 
 # Margins keep the core on the site and row grid.
 set die_margin_x 10.08
@@ -150,6 +151,7 @@ set hold_margin 0.05
 set congestion_iterations 10
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 3
+set antenna_rounds 3
 set antenna_ratio_margin 10
 # Routing runs alone at the end of the flow. Its results repeat only at a
 # fixed thread count.
@@ -163,9 +165,11 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.03
 
 # HAND-OFF VIEWS
-# The kit's extraction rules are nominal. The slow corner's SPEF takes the
-# maximum RC and the fast corner's the minimum, about 11% either side.
-set rc_scale {slow 1.11 fast 0.89}
+# The kit's extraction rules are nominal. Sign-off derives its max and min
+# RC from them by scaling the capacitance by 1.12 and 0.88. The flow's own
+# SPEF scales the capacitance the same way and keeps the resistance as
+# extracted.
+set rc_scale {slow 1.12 fast 0.88}
 set stream_layer_map $platform_dir/sg13g2.map
 set stream_gds [list $platform_dir/gds/sg13g2_stdcell.gds]
 foreach master $sram_masters {

@@ -22,7 +22,7 @@ set_drive 0 [get_ports {core_clk cfg_clk}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set scale [dict get $rc_scale $corner]
-adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
 write_spef $build_dir/6_final_$corner.spef
 if {![file exists $build_dir/6_final_$corner.spef]} {
   error "no SPEF written for the $corner corner"

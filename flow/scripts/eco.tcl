@@ -19,20 +19,12 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # PARASITICS
-# Each corner gets the extracted values scaled as sign-off scales them, read
-# back from its own SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set applied 1.0
+# Extraction drops the router's patches from the database, after which the
+# router stops on non-orthogonal wires (DRT-1010), so the SPEF comes from a
+# session of its own.
+exec openroad -no_init -exit $scripts_dir/route_spef.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
-  set scale [dict get $rc_scale $corner]
-  set factor [expr {$scale / $applied}]
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  set applied $scale
-  write_spef $build_dir/6_eco_in_$corner.spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_eco_in_$corner.spef
+  read_spef -corner $corner $build_dir/6_route_$corner.spef
 }
 report_corners "routed, extracted"
 

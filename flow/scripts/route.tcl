@@ -53,6 +53,22 @@ check_placement -verbose
 # The layers come from set_routing_layers.
 detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1
 
+# ANTENNAS AFTER DETAILED ROUTE
+# Detailed routing changes layers, so some nets that passed after global
+# route break the rule again (69 in r12). Fill makes way for their diodes,
+# and the router connects them.
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin -allow_congestion
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1
+}
+
 # CHECKS
 check_antennas -report_file $build_dir/6_route_antenna.rpt
 set markers 0

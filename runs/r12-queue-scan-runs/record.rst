@@ -1,0 +1,99 @@
+r12: scan runs round the queue macros; first routed database and first full sign-off run
+=======================================================================================
+
+The RTL of 1144ce1 through every stage to GDS. Placement and the tree came
+from the flow of 5bb8be5 (scan runs through the queue channel), the route
+stage from 5647e57 (antenna repair with the mouths' overflow allowed), and
+the finish stage read the route stage's database directly: the eco stage
+stopped on its first try (below), so this GDS has no ECO. The stages were
+run by the flow's scripts one by one with ``BUILD_DIR=build/mre``. Then
+``signoff run signoff/mre.toml --record`` ran on the result.
+
+Scan order
+----------
+
+In r11 the serpentine order joined flops south of the lower queue macro
+straight to flops between the queue macros. Each pass now takes those flops
+as one run, entered and left from beyond the end of the lower macro::
+
+    scan_stitch: chains of 927 928 928 928 928 928 928 core_clk flops and 83 cfg_clk flops
+
+Global route of the placed database (two iterations, before the tree) had no
+overflow over the queue macros any more, and of the tree database 69 (177 in
+r11), all at the corners of the mouths of ch2. The scan shift simulation of
+the placed netlist passed all eight chains.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - placement, 8.70 ns, ideal clocks
+     - WNS +0.079 ns
+   * - after the tree and two rounds of repair
+     - setup +0.001 ns (slow); hold +0.189 ns (slow), +0.050 ns (fast); 362 hold buffers
+   * - global route, 10 iterations (2 min 13 s)
+     - overflow 48: Metal2 4, Metal3 18, Metal4 3, Metal5 23, at the mouth corners of ch2
+   * - antenna repair after global route, three iterations
+     - 548 violations, then 129, then 16; 298 + 57 + 5 jumpers and 432 diodes
+   * - detailed route, 8 threads (41 min)
+     - 26,706 violations after the first pass, 0 after the eighth
+   * - check_antennas after detailed route
+     - 69 nets over the ratio
+   * - sign-off timing, func, slow corner
+     - setup WNS -0.489 ns, 127 of 14,215 endpoints; hold met in every mode and corner
+
+Clock tree, from the project's own report (report_clock.tcl, slow corner
+unless stated)::
+
+    clock        sinks corner      min     mean      max   spread
+    core_clk      6495 slow      2.864    3.050    3.431    0.567
+    core_clk      6495 fast      1.277    1.368    1.678    0.401
+    cfg_clk         83 slow      1.391    1.424    1.677    0.286
+    qm_ port registers: 260, arrival against the core_clk register mean
+    slow      0.040    0.173    0.173
+    SRAM clock pins lead their capture registers by -0.015 to 0.203 ns (slow)
+
+The worst setup path after routing runs from a walker's stack flag through a
+``nor2_1`` that drives 92 fF (1.15 ns), three ``buf_1`` repeaters and a hold
+delay cell (0.70 ns) that the tree stage put on a path that was not yet
+critical::
+
+    _43545_/Y (sg13g2_nor2_1)        91.5 fF  1.1842  1.1484   8.1855
+    hold20053/X (sg13g2_dlygate4sd3_1)         0.0742  0.7041  11.2330
+    lanes[3].walker.expander[29]_reg/D                          slack -0.4891
+
+Eco stage
+---------
+
+The first try of the eco stage stopped in detailed routing on wires that
+the flow's own extraction had left non-orthogonal in the database::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(42.445, 845.15) end=(42.24, 845.88), layer Metal2 on net _32543_
+
+The stage now writes its SPEF in a session of its own (route_spef.tcl) and
+reads it back. Its SPEF scaled resistance and capacitance by 1.11 and 0.89;
+sign-off scales only the capacitance, by 1.12 and 0.88, and the flow now
+does the same. With that SPEF the routed database reads -0.713 ns of setup
+at the slow corner against sign-off's -0.489.
+
+The second try got through extraction, repair (setup WNS -0.713 to +0.040
+ns on the flow's SPEF, 78 cells resized) and the incremental global route,
+which removed the wires of 1,133 nets, but its detailed route stopped::
+
+    [ERROR DRT-1231] Pin _43480_/Y does not have access point
+
+``_43480_`` is a resized cell on the worst path, and the wires of its
+untouched neighbours leave its new pin no access. The eco stage is therefore
+out of the chain until it removes those wires too, and the finish stage reads
+the route stage's database.
+
+Antennas after detailed route
+-----------------------------
+
+On a copy of the routed database, one round of removing fill, repairing
+antennas on the routed nets, refilling and detailed routing took the 69
+nets to 4. The route stage now runs up to three such rounds.
