@@ -1,8 +1,8 @@
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: synth floorplan pdn place cts route finish views picture check_floorplan check_floorplan_case scan_sim scan_sim_case
+.PHONY: synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case
 
-synth floorplan pdn place cts route finish views picture check_floorplan check_floorplan_case scan_sim scan_sim_case:
+synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case:
 	$(FLOW) $@
 
 # LANDING CHECKS

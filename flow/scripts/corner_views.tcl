@@ -27,6 +27,10 @@ write_spef $build_dir/6_final_$corner.spef
 if {![file exists $build_dir/6_final_$corner.spef]} {
   error "no SPEF written for the $corner corner"
 }
+# Timing in the extracting session did not see the extracted values (hold
+# read -0.566 ns where the SPEF read back gives +0.15), so the model is
+# written from the SPEF.
+read_spef $build_dir/6_final_$corner.spef
 
 # TIMING MODEL
 write_timing_model -library_name mre_$corner -cell_name mre $build_dir/mre_$corner.lib

@@ -39,4 +39,7 @@ exec klayout -zz -r $scripts_dir/stream.py \
 write_db $build_dir/6_final.odb
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_corners "final, extracted"
+# Timing reads the extracted values only from a SPEF.
+write_spef $build_dir/6_final_nominal.spef
+read_spef $build_dir/6_final_nominal.spef
+report_corners "final, extracted, nominal RC"

@@ -83,6 +83,9 @@ puts "route: $markers router violations"
 write_db $build_dir/6_route.odb
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_corners "after detailed route, extracted"
+# Timing reads the extracted values only from a SPEF.
+write_spef $build_dir/6_route_nominal.spef
+read_spef $build_dir/6_route_nominal.spef
+report_corners "after detailed route, extracted, nominal RC"
 save_image -resolution $image_resolution -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} $build_dir/6_route.png
