@@ -98,3 +98,21 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 55
      - not run
      - 0.622 (synthesis)
+   * - r11-frozen-rtl-grt
+     - 1144ce1 RTL, 2fc36d4 flow
+     - global route (stopped in its fourth round)
+     - +0.001 (8.70, after the tree); +0.079 placed
+     - 0 (8.70, after the tree)
+     - +0.189 (slow), +0.050 (fast), after the tree
+     - 177 after two iterations
+     - not run
+     - 0.636 (synthesis)
+   * - r12-queue-scan-runs
+     - 1144ce1 RTL, 5bb8be5 to 5647e57 flow
+     - GDS and a full sign-off run
+     - -0.489 (8.70, sign-off); +0.001 after the tree
+     - -20.91 (8.70, sign-off, 127 endpoints)
+     - met at both corners in every mode (sign-off)
+     - 48 after 10 iterations
+     - 0 router violations; KLayout DRC: no marker in the rule sets that finished
+     - 0.636 (synthesis)

@@ -46,6 +46,32 @@ Stages
    * - sign-off timing, func, slow corner
      - setup WNS -0.489 ns, 127 of 14,215 endpoints; hold met in every mode and corner
 
+Sign-off
+--------
+
+``signoff run signoff/mre.toml --record`` on the GDS and database of this
+run (sign-off 1.6d). Passed: lock, design, size, bench, structure,
+placement, coverage, grid, parasitics, equiv, corners, macros, mutants (28
+of 30 and 20 of 20), rtl, gatesim (20 of 20), clocks, constrained,
+exceptions, power (91.2 mW), sdc, routing and lvs. Failed::
+
+    FAIL  antenna      nets: 69 nets break an antenna rule ... (ratio 297.56, at most 200.00)
+    FAIL  electrical   slew/func/slow_1p08V_125C: 37 pins over; worst banks[0].list_bank.high_macro.macro/A_DIN[63] 0.8547 ns (at most 0.5952)
+                       capacitance/func/slow_1p08V_125C: 8 pins over; worst bank_rdata[198]_reg/Q 330.2 fF (at most 300)
+    FAIL  crossings    unlisted/func: 3382 crossings with no [[crossing]] entry
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.48912 ns ... 127 of 14215 endpoints miss, by 20.91 ns in all
+    ERROR ir           drop/VDD: power.sources.VDD is a list of ["layer", x, y], in um
+
+Crossings and ir failed on the configuration, not the layout: it had no
+``[[crossing]]`` entries, and two of its feed points had been garbled by the
+tool's log running into the generator's output. With both mended (55e1f57),
+``--only power,ir,crossings`` on the same netlist passed: crossings 10 of
+10, and a static drop of 0.09% on each rail (1.07 mV on VDD, 1.06 mV on VSS)
+from 261 feed points per net. The electrical, slack and antenna misses stand
+in signoff/pending. KLayout DRC had found no marker in the main, front-end,
+well, metal and four of the six extra rule sets when this record was
+written; the last two were still running.
+
 Clock tree, from the project's own report (report_clock.tcl, slow corner
 unless stated)::
 
@@ -94,6 +120,13 @@ the route stage's database.
 Antennas after detailed route
 -----------------------------
 
-On a copy of the routed database, one round of removing fill, repairing
+On a copy of the routed database, rounds of removing fill, repairing
 antennas on the routed nets, refilling and detailed routing took the 69
-nets to 4. The route stage now runs up to three such rounds.
+nets to 4 and then to none, with no router violation left. The route stage
+now runs up to three such rounds.
+
+A third try of the eco stage also removed the wires of every net on a cell
+within 3 um of a changed one (481 cells changed, 3,869 nets rerouted), and
+stopped the same way on ``_43480_/Y`` and two other pins. Neighbouring
+wires are therefore not the cause; what blocks those pins is still open, and
+that change was not kept.
