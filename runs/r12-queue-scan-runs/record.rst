@@ -53,7 +53,8 @@ Sign-off
 run (sign-off 1.6d). Passed: lock, design, size, bench, structure,
 placement, coverage, grid, parasitics, equiv, corners, macros, mutants (28
 of 30 and 20 of 20), rtl, gatesim (20 of 20), clocks, constrained,
-exceptions, power (91.2 mW), sdc, routing and lvs. Failed::
+exceptions, power (91.2 mW), sdc, routing, lvs, drc and goals, 24 checks in
+83 minutes; the run's figures went to runs/signoff.csv. Failed::
 
     FAIL  antenna      nets: 69 nets break an antenna rule ... (ratio 297.56, at most 200.00)
     FAIL  electrical   slew/func/slow_1p08V_125C: 37 pins over; worst banks[0].list_bank.high_macro.macro/A_DIN[63] 0.8547 ns (at most 0.5952)
@@ -68,9 +69,7 @@ tool's log running into the generator's output. With both mended (55e1f57),
 ``--only power,ir,crossings`` on the same netlist passed: crossings 10 of
 10, and a static drop of 0.09% on each rail (1.07 mV on VDD, 1.06 mV on VSS)
 from 261 feed points per net. The electrical, slack and antenna misses stand
-in signoff/pending. KLayout DRC had found no marker in the main, front-end,
-well, metal and four of the six extra rule sets when this record was
-written; the last two were still running.
+in signoff/pending.
 
 Clock tree, from the project's own report (report_clock.tcl, slow corner
 unless stated)::

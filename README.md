@@ -13,8 +13,9 @@ revision planned as a timing ECO on the routed database.
 
 The block is **not signed off**. RTL freeze is declared (doc/plan.rst, RTL
 freeze). The first full pass reached GDS (run r12) and the
-whole sign-off ran on it in every mode at both corners; what failed is listed
-below and in signoff/pending. Setup misses by 0.489 ns at 115 MHz, and the
+whole sign-off ran on it in every mode at both corners: 24 checks passed,
+DRC and LVS among them, and what failed is listed below and in
+signoff/pending. Its figures are in runs/signoff.csv. Setup misses by 0.489 ns at 115 MHz, and the
 eco stage meant to close it does not yet finish.
 
 The block is one flat level, so the sign-off command's timing is the flat
@@ -41,7 +42,7 @@ Timing is at the slow corner with 5% derates unless stated.
 | qm_ port registers | near the mean clock arrival | +0.040 to +0.173 ns from the mean (slow) | r12, after the tree |
 | global route overflow | none | 48 routing cells at the mouths of ch2 | r12 |
 | detailed route | clean | 0 router violations; sign-off routing check passes | r12 |
-| DRC, LVS | clean | LVS passes; KLayout DRC: no marker in the main, front-end, well, metal and four extra rule sets, two extra rule sets still running when this landed | r12 |
+| DRC, LVS | clean | both pass (sign-off's KLayout DRC with the kit's decks, 83 minutes for the whole run) | r12 |
 | antennas | none | 69 nets over the ratio | r12 |
 | slew and capacitance | Liberty's limits | 37 pins over the slew limit, 8 over capacitance (slow) | r12 |
 | static IR drop | 3% per rail | 0.09% on VDD and on VSS at 91.2 mW | r12, sign-off ir and power on 55e1f57's feed points |
