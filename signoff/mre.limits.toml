@@ -72,3 +72,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_copies_per_cycle"
 min = 4.0
+
+# OUTLINE
+# Set at RTL freeze: 50% starting utilization and 1.6:1 give a core of
+# 2880.00 x 1803.06 um and a die of 2900.16 x 1825.74 um.
+[[goal]]
+figure = "die_area_um2"
+max = 5300000
