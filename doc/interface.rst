@@ -549,7 +549,40 @@ reset may return 0.
 A cfg reset alone (``cfg_rst_n`` low) drops ``reg_ack`` and ends an open
 request from the cfg side. A request that the core domain has already seen is
 completed there but not acknowledged. The register port takes a new request only once the core
-domain's acknowledge has returned to low, which takes a few cycles of each
-clock after the reset ends. The address and data held for the core domain
+domain's acknowledge has returned to low. The address and data held for the core domain
 have no reset and are loaded only while no request is open, so a cfg reset
 never changes them while the core samples them.
+
+Each synchronizer ends its domain's reset at the second rising edge of the
+domain's clock after the reset input rises. Edges are counted from that rise,
+and the first rising edge after it is edge 1, so the domain's registers first
+load at edge 3. The counts below are exact while neither the reset input nor
+a crossing changes within the setup and hold window of the capturing edge.
+One that does can add one edge at that synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - event
+     - edge
+   * - core
+     - a register request that was open during the reset is made in the core
+       domain
+     - ``core_clk`` edge 5
+   * - core
+     - ``qm_desc_ready`` rises, where that request was a write that sets
+       ``CTRL.enable``
+     - ``core_clk`` edge 6, so a descriptor offered from the first cycle is
+       accepted at edge 7
+   * - cfg
+     - the register port takes its first request, where ``reg_req`` is high
+       at that edge and the core domain's acknowledge is low
+     - ``cfg_clk`` edge 5
+
+A request that the register port takes at a ``cfg_clk`` edge is made in the
+core domain at the third ``core_clk`` edge after it, and ``reg_ack`` rises at
+the third ``cfg_clk`` edge after the ``core_clk`` edge that made it. A
+``COMMAND`` write is an exception, because its acknowledge waits for the
+table access. A write that sets ``CTRL.enable`` raises ``qm_desc_ready`` one
+``core_clk`` edge after it is made, when the queue has room.

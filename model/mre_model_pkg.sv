@@ -210,16 +210,17 @@ package mre_model_pkg;
       from_east = (src_port == east_port);
       from_west = !from_east && (src_port == west_port);
       own_bit = 8'd1 << module_id;
-      entry = read_group(group, group_choice, result);
-      table_bitmap = entry[7:0];
       flagged = 0;
 
-      // Loop guard, taken before the group parity check
+      // Loop guard, taken before the group entry is read, so it holds for an entry never written
       if ((from_east || from_west) && source == module_id) begin
         result.error = ERR_LOOP;
         add(result, make_record(handle, RELEASE_PORT, '0, 1'b1), -1);
         return result;
       end
+
+      entry = read_group(group, group_choice, result);
+      table_bitmap = entry[7:0];
 
       if (!parity_ok(entry)) begin
         result.error = ERR_GROUP_PARITY;

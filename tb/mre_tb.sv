@@ -696,6 +696,21 @@ module mre_tb;
       repeat (count) @(posedge core_clk);
     endtask
 
+    // Counts rising edges of one clock from the call and returns the first edge after which the port is high, or
+    // 0 if it stays low for the whole limit. The port is read 1 ns after each edge.
+    task edge_of_rise(input bit on_cfg, input int limit, output int found);
+      found = 0;
+      for (int k = 1; k <= limit && found == 0; k++) begin
+        if (on_cfg)
+          @(posedge cfg_clk);
+        else
+          @(posedge core_clk);
+        #1;
+        if ((on_cfg ? reg_ack : qm_desc_ready) === 1'b1)
+          found = k;
+      end
+    endtask
+
     task wait_idle(input int timeout = 20000, input string what = "traffic");
       int waited;
       waited = 0;
@@ -1856,6 +1871,9 @@ module mre_tb;
       int heads[4];
       logic [31:0] ignored;
       bit held_write_done;
+      int found;
+      longint released;
+      logic [47:0] looped;
       logic [2:0] module_id;
       logic [7:0] east_mask[8];
       logic [7:0] west_mask[8];
@@ -1896,8 +1914,13 @@ module mre_tb;
       core_rst_n = 1'b1;
 
       // A descriptor offered from the first cycle after the reset ends, held off while disabled
-      @(posedge core_clk);
       send(front_port(500, 63));
+
+      // The open write is made at core_clk edge 5 and acknowledged at the third cfg_clk edge after it
+      wait_cycles(5);
+      edge_of_rise(1'b1, 6, found);
+      if (found != 3)
+        fail($sformatf("reg_ack rose at cfg_clk edge %0d after the core's edge 5 past the reset, expected 3", found));
       wait (held_write_done);
       core_reset_open = 0;
       if (pending.size() != 1)
@@ -1934,6 +1957,61 @@ module mre_tb;
         send(random_descriptor(0, 16));
       wait_idle();
       check_counters("traffic after core reset");
+
+      // Second reset in mid-traffic, with a write that sets CTRL.enable open across it
+      credit_hold = LANES'(3);
+      for (int i = 0; i < 40; i++)
+        send(random_descriptor(0, 16));
+      wait_cycles(60);
+      if (inflight.size() == 0)
+        fail("no traffic in flight before the second core reset");
+      #(period_ns * 0.18);
+      core_rst_n = 1'b0;
+      credit_hold = '0;
+
+      wait_cycles(3);
+      core_reset_open = 1;
+      held_write_done = 0;
+      fork
+        begin
+          reg_write_word(CTRL, 32'd1);
+          held_write_done = 1;
+        end
+      join_none
+      // The release falls mid-cycle, so that edge 1 does not depend on the order of events in one time step
+      wait_cycles(30);
+      #(period_ns * 0.43);
+      core_rst_n = 1'b1;
+      released = cycle;
+
+      // Release latency: ready rises at core_clk edge 6 exactly, and a looped stack descriptor, which needs no
+      // table entry, is offered from the first cycle and accepted at edge 7
+      looped = from_stack(0, 1, 0, 8'hFF);
+      keep_finished = 1;
+      send(looped);
+      edge_of_rise(1'b0, 10, found);
+      if (found != 6)
+        fail($sformatf("qm_desc_ready rose at core_clk edge %0d after core_rst_n rose, expected 6", found));
+      wait (held_write_done);
+      core_reset_open = 0;
+      wait_idle(2000, "looped descriptor after the core reset");
+      if (!finished.exists(looped[47:27]))
+        fail("the looped descriptor offered after the core reset did not complete");
+      else if (finished[looped[47:27]].accept_edge - released != 7)
+        fail($sformatf("the first descriptor after the core reset was accepted at core_clk edge %0d, expected 7",
+                       finished[looped[47:27]].accept_edge - released));
+      check_counters("looped descriptor after the second core reset");
+
+      // NO CHECK OF THE LIST CAPTURE RESET
+      // The reset of a list bank's capture register (mre_list_bank, rdata) can't be seen at any output with
+      // scan_en at 0. Without its reset the register loads DOUT at every edge, so it differs from the reset design
+      // only while the core domain's rst_n is low and up to the first edge after rst_n rises, from which both load
+      // DOUT. Its one reader is the return crossbar's bank_word. At that first edge each lane's data_q loads bank
+      // 0's word, the lane mux's default with no bank selected, so no other bank's register is read, and valid_q
+      // loads 0 because capture_valid is reset. The next edge reloads data_q from DOUT. The walker uses ret_data
+      // only under ret_valid (arrive, exp_from_return, ev_list_parity, ev_walk_limit). tbl_rdata reaches the
+      // staging registers only on command_done, which needs tbl_req, also reset. All of these registers share
+      // that rst_n, in test mode too.
     endtask
 
     // CFG RESET
@@ -1947,6 +2025,8 @@ module mre_tb;
       logic [2:0] module_id;
       int head;
       bit traffic;
+      int ready_edge;
+      int ack_edge;
 
       random_config(module_id);
       module_id = 3'd2;
@@ -2013,6 +2093,36 @@ module mre_tb;
       join
       wait_idle();
       check_counters("cfg reset");
+
+      // Release latency: a write that sets CTRL.enable, raised in the first cycle after the reset, is taken at
+      // cfg_clk edge 5, made at the third core_clk edge after it and acknowledged three cfg_clk edges later. The
+      // release falls mid-cycle, so that edge 1 does not depend on the order of events in one time step
+      enable(0);
+      wait_cycles(4);
+      @(posedge cfg_clk);
+      #(CFG_PERIOD_NS * 0.27);
+      cfg_rst_n = 1'b0;
+      repeat (3) @(posedge cfg_clk);
+      #(CFG_PERIOD_NS * 0.66);
+      cfg_rst_n = 1'b1;
+      fork
+        reg_write_word(CTRL, 32'd1);
+        begin
+          repeat (5) @(posedge cfg_clk);
+          fork
+            edge_of_rise(1'b0, 8, ready_edge);
+            begin
+              wait_cycles(3);
+              edge_of_rise(1'b1, 6, ack_edge);
+            end
+          join
+        end
+      join
+      if (ready_edge != 4)
+        fail($sformatf("qm_desc_ready rose at core_clk edge %0d after cfg_clk edge 5 past the cfg reset, expected 4",
+                       ready_edge));
+      if (ack_edge != 3)
+        fail($sformatf("reg_ack rose at cfg_clk edge %0d after the write was made, expected 3", ack_edge));
     endtask
 
     task cut_request(input bit write, input logic [9:0] address, input logic [31:0] data,

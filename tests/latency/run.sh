@@ -17,8 +17,10 @@ models=(
   tests/scan/clock_gate.v
 )
 
-# Only these messages of the bench count as a latency failure.
-latency_message='BENCH FAIL .*latency: .*(first record at E[0-9]+|first copies of entries [0-9]+ and [0-9]+)'
+# Only these messages of the bench count as a latency failure: the first
+# record and entry spacing of the latency run, and the reset release counts
+# of the reset runs.
+latency_message='BENCH FAIL .*(latency: .*(first record at E[0-9]+|first copies of entries [0-9]+ and [0-9]+)|(core|cfg)_reset: .* rose at (core|cfg)_clk edge [0-9]+)'
 
 # TOOLS AND INPUTS
 for tool in verilator make python3 patch timeout; do
@@ -55,10 +57,11 @@ bench_top=$(sed -n 3p <<< "$settings")
 timescale=$(sed -n 4p <<< "$settings")
 period=$(sed -n 5p <<< "$settings")
 
-# Builds the bench on the RTL under $2 and runs its latency test. Prints the verdict: pass, latency, other or error.
+# Builds the bench on the RTL under $2 and runs the test $3. Prints the verdict: pass, latency, other or error.
 simulate() {
   local name=$1
   local root=$2
+  local test=$3
   local files=()
   local file
   local status
@@ -78,7 +81,7 @@ simulate() {
     return
   fi
 
-  timeout 120 "$out/$name/obj/bench" +verilator+seed+1 +test=latency +period_ns="$period" > "$out/$name/run.log" 2>&1
+  timeout 120 "$out/$name/obj/bench" +verilator+seed+1 +test="$test" +period_ns="$period" > "$out/$name/run.log" 2>&1
   status=$?
   grep "BENCH FAIL" "$out/$name/run.log" | head -5 >&2
   last=$(grep -v "^- " "$out/$name/run.log" | tail -1)
@@ -98,7 +101,7 @@ simulate() {
 
 # DESIGN
 start=$(date +%s)
-verdict=$(simulate design .)
+verdict=$(simulate design . latency)
 echo "=== design: $verdict ($(($(date +%s) - start)) s)"
 if [ "$verdict" = pass ]; then
   passed=$((passed + 1))
@@ -107,7 +110,8 @@ else
 fi
 
 # BAD CASES
-# Each case patches a copy of the RTL, and passes only when the bench reports a latency failure.
+# Each case patches a copy of the RTL, and passes only when the bench reports a latency failure
+# in the latency run, or in the run that the case's file 'test' names.
 for case_dir in tests/cases/latency_*/; do
   name=$(basename "$case_dir")
   copy=$out/$name/tree
@@ -116,8 +120,12 @@ for case_dir in tests/cases/latency_*/; do
   mkdir -p "$copy"
   cp -r rtl "$copy/"
   verdict=error
+  test=latency
+  if [ -f "$case_dir/test" ]; then
+    test=$(cat "$case_dir/test")
+  fi
   if patch -s -p1 -d "$copy" < "$case_dir"/*.patch; then
-    verdict=$(simulate "$name" "$copy")
+    verdict=$(simulate "$name" "$copy" "$test")
   fi
   echo "=== $name: $verdict (expected latency, $(($(date +%s) - start)) s)"
   if [ "$verdict" = latency ]; then
