@@ -17,7 +17,7 @@ export SDC_FILE := $(MODE_SDC)
 # save_image starts the GUI, which needs no display this way.
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan pdn place cts route eco finish power_sources views timing_place check_floorplan check_floorplan_case clean picture scan_sim scan_sim_case FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish power_sources views timing_place check_floorplan check_floorplan_case clean picture scan_sim scan_sim_case check_frozen check_frozen_case base_cells integration_tables FORCE
 all: place check_floorplan
 
 # STAGE INPUTS
@@ -26,20 +26,32 @@ RTL_FILES := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/$(RTL_LIST)))
 SETTINGS := $(ROOT)/flow/settings.tcl
 
 synth_inputs := $(ROOT)/$(SCRIPTS)/synth.tcl $(ROOT)/$(RTL_LIST) $(RTL_FILES)
-floorplan_inputs := $(ROOT)/$(SCRIPTS)/floorplan.tcl $(ROOT)/$(SCRIPTS)/scan_replace.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/1_synth.v
-pdn_inputs := $(ROOT)/$(SCRIPTS)/pdn.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb
-place_inputs := $(ROOT)/$(SCRIPTS)/place.tcl $(ROOT)/$(SCRIPTS)/scan_stitch.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/3_pdn.odb
-cts_inputs := $(ROOT)/$(SCRIPTS)/cts.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/report_clock.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/4_place.odb
-route_inputs := $(ROOT)/$(SCRIPTS)/route.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/5_cts.odb
-eco_inputs := $(ROOT)/$(SCRIPTS)/eco.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES) $(BUILD)/6_route.odb
-finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SETTINGS) $(SDC_FILES) $(BUILD)/6_route.odb
+floorplan_inputs := $(ROOT)/$(SCRIPTS)/floorplan.tcl $(ROOT)/$(SCRIPTS)/scan_replace.tcl $(SDC_FILES) $(BUILD)/1_synth.v
+pdn_inputs := $(ROOT)/$(SCRIPTS)/pdn.tcl $(BUILD)/2_floorplan.odb
+place_inputs := $(ROOT)/$(SCRIPTS)/place.tcl $(ROOT)/$(SCRIPTS)/scan_stitch.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(SDC_FILES) $(BUILD)/3_pdn.odb
+cts_inputs := $(ROOT)/$(SCRIPTS)/cts.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/report_clock.tcl $(SDC_FILES) $(BUILD)/4_place.odb
+route_inputs := $(ROOT)/$(SCRIPTS)/route.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(SDC_FILES) $(BUILD)/5_cts.odb
+eco_inputs := $(ROOT)/$(SCRIPTS)/eco.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(SDC_FILES) $(BUILD)/6_route.odb
+finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SDC_FILES) $(BUILD)/6_eco.odb
 timing_place_inputs := $(ROOT)/$(SCRIPTS)/report_timing.tcl $(SDC_FILES) $(BUILD)/4_place.odb
+
+# SETTINGS BY STAGE
+# The settings run in the order of the flow, so each stage hashes them up to
+# the section that follows its own, and a later stage's setting does not
+# redo it. Synthesis reads none.
+settings_end_floorplan := POWER GRID
+settings_end_pdn := PLACEMENT
+settings_end_place := CLOCK TREE
+settings_end_cts := ROUTING
+settings_end_route := ECO
+settings_end_eco := HAND-OFF VIEWS
+stage_settings = $(if $(filter synth,$(1)),true,$(if $(settings_end_$(1)),sed -n '/^\# $(settings_end_$(1))$$/q;p' $(SETTINGS),cat $(SETTINGS)))
 
 # The stamp is rewritten only when the hash differs, so an unchanged
 # input leaves the stage's output up to date.
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(BUILD)
-	@cat $($*_inputs) | sha256sum > $@.new
+	@{ $(call stage_settings,$*); cat $($*_inputs); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(BUILD)/floorplan.hash: $(BUILD)/1_synth.v
@@ -48,7 +60,7 @@ $(BUILD)/place.hash: $(BUILD)/3_pdn.odb
 $(BUILD)/cts.hash: $(BUILD)/4_place.odb
 $(BUILD)/route.hash: $(BUILD)/5_cts.odb
 $(BUILD)/eco.hash: $(BUILD)/6_route.odb
-$(BUILD)/finish.hash: $(BUILD)/6_route.odb
+$(BUILD)/finish.hash: $(BUILD)/6_eco.odb
 $(BUILD)/timing_place.hash: $(BUILD)/4_place.odb
 
 # STAGES
@@ -66,9 +78,6 @@ $(eval $(call openroad_stage,3_pdn,pdn))
 $(eval $(call openroad_stage,4_place,place))
 $(eval $(call openroad_stage,5_cts,cts))
 $(eval $(call openroad_stage,6_route,route))
-# The eco stage is not yet in the chain: its detailed route stops on a
-# resized cell's pin with no access point (DRT-1231, r12), so the finish
-# stage reads the route stage's database.
 $(eval $(call openroad_stage,6_eco,eco))
 $(eval $(call openroad_stage,6_final,finish))
 
@@ -133,3 +142,35 @@ scan_sim_case: $(BUILD)/$(SCAN_STAGE).odb
 power_sources: $(BUILD)/3_pdn.odb
 	cd $(ROOT) && POWER_DESIGN=$< POWER_SOURCES_FILE=$(BUILD)/power_sources.toml $(OPENROAD) $(SCRIPTS)/power_sources.tcl
 	cat $(BUILD)/power_sources.toml
+
+# 120 MHZ REVISION
+R120_BUILD := $(ROOT)/build/mre_r120
+
+# Macro places and every shape of the power grid against the base, which
+# sign-off's [frozen] table does not hold.
+check_frozen: $(BUILD)/6_final.odb $(R120_BUILD)/6_final.odb
+	cd $(ROOT) && BASE_DESIGN=$(BUILD)/6_final.odb CHECK_DESIGN=$(R120_BUILD)/6_final.odb \
+	  $(OPENROAD) $(SCRIPTS)/check_frozen.tcl
+
+# The committed bad case must make the check fail on both of its edits.
+check_frozen_case: $(BUILD)/6_final.odb
+	mkdir -p $(R120_BUILD)
+	cd $(ROOT) && FROZEN_DESIGN=$< BAD_DESIGN=$(R120_BUILD)/frozen_moved.odb \
+	  $(OPENROAD) tests/cases/frozen_moved_macro/edit.tcl
+	cd $(ROOT) && ! BASE_DESIGN=$< CHECK_DESIGN=$(R120_BUILD)/frozen_moved.odb \
+	  $(OPENROAD) $(SCRIPTS)/check_frozen.tcl > $(R120_BUILD)/frozen_case.log 2>&1
+	grep -q "^FAIL macro desc_queue.queue_high.macro " $(R120_BUILD)/frozen_case.log
+	grep -q "^FAIL special net VSS: shapes gone" $(R120_BUILD)/frozen_case.log
+
+# The instance budget's denominator: instances whose master has an output or
+# two inputs, so fill, decap, antenna diodes and macros are left out.
+base_cells: $(BUILD)/6_final.odb
+	echo 'read_db $<; set count 0; foreach inst [[ord::get_db_block] getInsts] { set master [$$inst getMaster]; if {[$$master isBlock]} continue; set inputs 0; set outputs 0; foreach term [$$master getMTerms] { if {[$$term getSigType] in {POWER GROUND}} continue; if {[$$term getIoType] ne "INPUT"} {incr outputs}; if {[$$term getIoType] ne "OUTPUT"} {incr inputs} }; if {$$outputs || $$inputs > 1} {incr count} }; puts "base_cells $$count"' \
+	  | $(OPENROAD) | grep '^base_cells '
+
+# INTEGRATION TABLES
+# Pin, SRAM and supply strap tables for doc/integration.rst.
+integration_tables: $(BUILD)/4_place.odb
+	cd $(ROOT) && TABLES_DESIGN=$< TABLES_FILE=$(BUILD)/integration_tables.rst \
+	  $(OPENROAD) $(SCRIPTS)/integration_tables.tcl
+	cat $(BUILD)/integration_tables.rst

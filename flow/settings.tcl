@@ -1,7 +1,10 @@
 # KIT
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set stdcell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The cells' Liberty is the platform's (revision 0.1.3), which sign-off
+# reads. The kit's own (0.1.4) gives cell delays about 3% longer, which was
+# 0.22 ns on r12's worst path.
+set stdcell_lib_dir $platform_dir/lib
 
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
@@ -24,6 +27,9 @@ set row_height 3.78
 set site_width 0.48
 set rc_script $platform_dir/setRC.tcl
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# PICTURES
+set image_resolution 2.0
 
 # FLOORPLAN
 # Utilization counts standard cells and macros over the core, as
@@ -88,8 +94,11 @@ set west_pin_groups {
 
 # ROUTING LAYERS
 set signal_layers Metal2-Metal5
-# Metal3 keeps most of its tracks for the channels' east-west buses.
-set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# Metal3 keeps most of its tracks for the channels' east-west buses. No
+# cell has a pin above Metal2, and Metal5's reserve left the corners of the
+# ch2 mouths 48 routing cells short in r12, so Metal5 keeps nearly all of its
+# tracks.
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.05}
 
 # POWER GRID
 # At 0.1 W/mm2 in the spine, fed every 200 um along each TopMetal1 strap,
@@ -137,7 +146,10 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_max_fanout 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 150
+# The tree's repeaters cost 0.14 ns each at the slow corner, while 150 um of
+# extracted wire between them costs a few picoseconds, so they stand 300 um
+# apart (mean insertion 3.05 ns in r13, 2.37 ns in a trial tree).
+set clock_buffer_distance 300
 # The SRAM clock pins lead their capture registers by about this much at the
 # slow corner, taken from a register tree net within reach of the pin.
 set sram_clock_lead 0.2
@@ -149,10 +161,21 @@ set hold_margin 0.05
 
 # ROUTING
 set congestion_iterations 10
+# Margins of the repair at global route, for what the global routes miss
+# against the extracted layout. In r13 a bank's A_DIN[63] read 0.56 ns of
+# slew at global route and 0.87 ns extracted.
+set route_setup_margin 0.1
+set route_slew_margin 20
+set route_cap_margin 15
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 3
 set antenna_rounds 3
 set antenna_ratio_margin 10
+# The kit's extraction rules are nominal. Sign-off derives its max and min
+# RC from them by scaling the capacitance by 1.12 and 0.88. The flow's own
+# SPEF scales the capacitance the same way and keeps the resistance as
+# extracted.
+set rc_scale {slow 1.12 fast 0.88}
 # Routing runs alone at the end of the flow. Its results repeat only at a
 # fixed thread count.
 set route_threads 8
@@ -165,11 +188,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.03
 
 # HAND-OFF VIEWS
-# The kit's extraction rules are nominal. Sign-off derives its max and min
-# RC from them by scaling the capacitance by 1.12 and 0.88. The flow's own
-# SPEF scales the capacitance the same way and keeps the resistance as
-# extracted.
-set rc_scale {slow 1.12 fast 0.88}
 set stream_layer_map $platform_dir/sg13g2.map
 set stream_gds [list $platform_dir/gds/sg13g2_stdcell.gds]
 foreach master $sram_masters {
@@ -177,6 +195,3 @@ foreach master $sram_masters {
 }
 # The SRAM libraries hold empty placeholder cells, which the stream check allows.
 set stream_empty_cells {^RM_IHPSG13_\dP_BITKIT_16x2_}
-
-# PICTURES
-set image_resolution 2.0

@@ -19,17 +19,7 @@ set_propagated_clock [all_clocks]
 set_drive 0 [get_ports {core_clk cfg_clk}]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set scale [dict get $rc_scale $corner]
-adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-write_spef $build_dir/6_final_$corner.spef
-if {![file exists $build_dir/6_final_$corner.spef]} {
-  error "no SPEF written for the $corner corner"
-}
-# Timing in the extracting session did not see the extracted values (hold
-# read -0.566 ns where the SPEF read back gives +0.15), so the model is
-# written from the SPEF.
+# The finish stage wrote each corner's SPEF.
 read_spef $build_dir/6_final_$corner.spef
 
 # TIMING MODEL

@@ -81,6 +81,67 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -distance_between_buffers $clock_buffer_distance \
   -balance_levels -dont_use_dummy_load
 
+# CLOCK FANOUT
+# At the root of a gated subtree the builder drives all 16 buffers of its
+# fourth level from one buffer when no branching buffer is due, which breaks
+# the fanout limit. Such a driver is cloned, and each clone takes the nearest
+# loads in turn, so that the level's delay stays as it was.
+set clock_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $clock_max_fanout} {
+    continue
+  }
+  if {$driver eq "NULL" || ![is_buffer $driver]} {
+    error "clock net [$net getName] has [llength $loads] loads and no buffer to clone"
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set loads [lsort -command {apply {{a b} {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    expr {$ax != $bx ? ($ax < $bx ? -1 : 1) : ($ay < $by ? -1 : ($ay > $by ? 1 : 0))}
+  }}} $loads]
+  set groups [expr {([llength $loads] + $clock_max_fanout - 1) / $clock_max_fanout}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set name "[$driver getName]_split$group"
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    set clone_net [odb::dbNet_create $block "${name}_net"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input_net
+    [$clone findITerm X] connect $clone_net
+    set x 0
+    set y 0
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $clone setPlacementStatus PLACED
+    incr clock_splits
+  }
+  set input_loads [expr {[llength [$input_net getITerms]] - 1}]
+  if {$input_loads > $clock_max_fanout} {
+    error "cloning [$driver getName] gives [$input_net getName] $input_loads loads"
+  }
+}
+puts "cts: $clock_splits clock buffers cloned for the fanout limit"
+
 # SRAM CLOCK TAPS
 # Each SRAM takes the net of the ungated register tree, within reach of its
 # clock pin, whose driver switches closest to the set lead ahead of the mean

@@ -22,6 +22,7 @@ foreach {layer adjustment} $layer_adjustments {
 # Extraction drops the router's patches from the database, after which the
 # router stops on non-orthogonal wires (DRT-1010), so the SPEF comes from a
 # session of its own.
+set ::env(SPEF_STAGE) 6_route
 exec openroad -no_init -exit $scripts_dir/route_spef.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_route_$corner.spef
@@ -29,69 +30,73 @@ foreach corner {slow fast} {
 report_corners "routed, extracted"
 
 # REPAIR
-# Fill comes out so that new and resized cells can be legalized. The wires
-# of every net whose pins were added, resized or moved are removed, so that
-# the router draws those nets again and leaves the rest.
+# Fill comes out so that new and resized cells can be legalized.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement -max_displacement $max_displacement
 
-set touched {}
+# Only new and resized cells are legalized. The rest are locked, so that no
+# cell moves that the repair did not touch.
+set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched $net 1
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
+  } else {
+    lappend changed $inst
   }
 }
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
+detailed_placement -max_displacement $max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ROUTE AGAIN
+# An incremental detailed route, with only the changed nets' wires removed,
+# stopped on a pin of an unchanged cell in an unchanged row (DRT-1231 on
+# _43480_/Y in r12 and r13), while the same database routed from fresh
+# global routes did not. So every signal wire is removed and the block is
+# routed again, with the cells and the clock tree as they stand.
+puts "eco: [llength $changed] cells new or resized"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: wires of [dict size $touched] nets removed"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/6_eco_congestion.rpt
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+  -congestion_report_file $build_dir/6_eco_congestion.rpt -verbose
 
-# ANTENNAS AND FILL
+# ANTENNAS, FILL AND DETAILED ROUTE
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin \
   -allow_congestion
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-
-# DETAILED ROUTE
-# The layers come from set_routing_layers.
-detailed_route -output_drc $build_dir/6_eco_drc.rpt -verbose 1
-
-# CHECKS
-check_antennas -report_file $build_dir/6_eco_antenna.rpt
-set markers 0
-if {[file exists $build_dir/6_eco_drc.rpt]} {
-  set drc [open $build_dir/6_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
-}
-puts "eco: $markers router violations"
+set drc_report $build_dir/6_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+source $scripts_dir/antenna_rounds.tcl
 
 # Extraction drops the router's patches, so the database is written first.
 write_db $build_dir/6_eco.odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_corners "after the ECO, extracted at nominal RC"
+set ::env(SPEF_STAGE) 6_eco
+exec openroad -no_init -exit $scripts_dir/route_spef.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_eco_$corner.spef
+}
+report_corners "after the ECO, extracted"

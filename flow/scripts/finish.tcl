@@ -3,7 +3,7 @@ source $scripts_dir/../settings.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count 4
 
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco.odb
 source $scripts_dir/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -38,8 +38,10 @@ exec klayout -zz -r $scripts_dir/stream.py \
 # Extraction drops the router's patches, so the database is written first.
 write_db $build_dir/6_final.odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-# Timing reads the extracted values only from a SPEF.
-write_spef $build_dir/6_final_nominal.spef
-read_spef $build_dir/6_final_nominal.spef
-report_corners "final, extracted, nominal RC"
+# Each corner's SPEF, as sign-off extracts it, is a hand-off view too.
+set ::env(SPEF_STAGE) 6_final
+exec openroad -no_init -exit $scripts_dir/route_spef.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final_$corner.spef
+}
+report_corners "final, extracted"

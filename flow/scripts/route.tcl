@@ -36,9 +36,29 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion \
 estimate_parasitics -global_routing
 report_corners "after global route"
 
+# REPAIR AT GLOBAL ROUTE
+# The tree stage repairs on placement estimates, which miss the channels'
+# long wires: r12 left 37 pins over the slew limit and 8 outputs over the
+# capacitance limit, all on nets across a channel or its mouth. Design and
+# timing are repaired again on the global routes. Slew, capacitance and
+# setup keep margins for what global routing still misses against the
+# extracted layout, and hold repair may not take the setup margin.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/6_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corners "after repair at global route"
+
 # ANTENNAS
-# The repair reroutes its nets incrementally, which would stop on the
-# overflow left at the channel mouths (GRT-0232) without -allow_congestion.
+# The repair reroutes its nets incrementally, which would stop on any
+# overflow left (GRT-0232) without -allow_congestion.
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin \
   -allow_congestion
 check_placement -verbose
@@ -51,41 +71,18 @@ check_placement -verbose
 
 # DETAILED ROUTE
 # The layers come from set_routing_layers.
-detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1
-
-# ANTENNAS AFTER DETAILED ROUTE
-# Detailed routing changes layers, so some nets that passed after global
-# route break the rule again (69 in r12). Fill makes way for their diodes,
-# and the router connects them.
-for {set round 0} {$round < $antenna_rounds} {incr round} {
-  if {[check_antennas] == 0} {
-    break
-  }
-  remove_fillers
-  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin -allow_congestion
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1
-}
-
-# CHECKS
-check_antennas -report_file $build_dir/6_route_antenna.rpt
-set markers 0
-if {[file exists $build_dir/6_route_drc.rpt]} {
-  set drc [open $build_dir/6_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
-}
-puts "route: $markers router violations"
+set drc_report $build_dir/6_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+source $scripts_dir/antenna_rounds.tcl
 
 # Extraction drops the router's patches, so the database is written first.
 write_db $build_dir/6_route.odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-# Timing reads the extracted values only from a SPEF.
-write_spef $build_dir/6_route_nominal.spef
-read_spef $build_dir/6_route_nominal.spef
-report_corners "after detailed route, extracted, nominal RC"
+set ::env(SPEF_STAGE) 6_route
+exec openroad -no_init -exit $scripts_dir/route_spef.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_route_$corner.spef
+}
+report_corners "after detailed route, extracted"
 save_image -resolution $image_resolution -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} $build_dir/6_route.png

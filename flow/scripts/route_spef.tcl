@@ -1,20 +1,29 @@
 set scripts_dir [file dirname [file normalize [info script]]]
 source $scripts_dir/../settings.tcl
 set build_dir $::env(BUILD_DIR)
+set stage $::env(SPEF_STAGE)
 set_thread_count 4
 
-# SPEF OF THE ROUTED DATABASE
-# Each corner's capacitance is scaled as sign-off scales it.
-read_db $build_dir/6_route.odb
+# SPEF OF A ROUTED DATABASE
+# Extraction is nominal. Each corner's SPEF scales every capacitance, ground
+# and coupling alike, by its unit, as sign-off scales its own, and keeps the
+# resistance as extracted.
+read_db $build_dir/$stage.odb
 foreach lib $slow_libs {
   read_liberty $lib
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set applied 1.0
+write_spef $build_dir/${stage}_nominal.spef
+
+set nominal [open $build_dir/${stage}_nominal.spef]
+set text [read $nominal]
+close $nominal
+if {[string first "*C_UNIT 1 PF" $text] < 0 || [string first "*D_NET" $text] < 0} {
+  error "route_spef: $stage has no extracted nets or no capacitance unit of 1 PF"
+}
 foreach corner {slow fast} {
-  set factor [expr {[dict get $rc_scale $corner] / $applied}]
-  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-  set applied [dict get $rc_scale $corner]
-  write_spef $build_dir/6_route_$corner.spef
+  set scaled [open $build_dir/${stage}_$corner.spef w]
+  puts -nonewline $scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $rc_scale $corner] PF"]
+  close $scaled
 }
