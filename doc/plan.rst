@@ -471,3 +471,27 @@ its commit. The frozen design, as the flow's synthesis gives it:
 The core is the 50% rule's outline for these cells, rounded up to whole sites
 and rows, and is written into the flow's settings as ``core_size``.
 
+
+Timing correlation
+------------------
+
+The flow's post-route timing is sign-off's. Both extract with the platform's
+OpenRCX rules at nominal RC and scale every capacitance by 1.12 for the slow
+corner and 0.88 for the fast one, keeping the resistance as extracted, and
+both read the platform's cell Liberty (revision 0.1.3). The kit's own
+Liberty (revision 0.1.4, in ``libs.ref``) gives cell delays about 3% longer.
+The flow read it until r13, and that was the whole of the 0.22 ns by which
+its setup read worse than sign-off's (r12: -0.713 against -0.489 ns). On
+r13's routed database the flow's session, with the platform's Liberty and
+its own SPEF, gives the same worst setup slack and total as sign-off,
+-0.427 ns and -16.33 ns, to the picosecond. The two SPEFs give the same
+slack in either session, and the flow's free scan controls change no
+functional path's slack. Synthesis still maps with the kit's Liberty, so the
+frozen netlist is unchanged; its delays are the longer of the two.
+
+Repair before detailed routing uses global-route parasitics, which read
+slews on the channels' long nets short of the extracted ones (a bank's
+``A_DIN[63]``: 0.56 ns at global route, 0.87 ns extracted in r13). The
+route stage repairs them with a 20% slew and 15% capacitance margin and
+setup with 0.1 ns, and the eco stage repairs what is left on the extracted
+database.

@@ -144,7 +144,52 @@ power_sources: $(BUILD)/3_pdn.odb
 	cat $(BUILD)/power_sources.toml
 
 # 120 MHZ REVISION
-R120_BUILD := $(ROOT)/build/mre_r120
+# Timing ECO rounds on a copy of the base's routed database. Each round is a
+# script in eco/ that places its changes, and its cells are then routed
+# again. The finish stage and the views take the last round's database.
+R120_DIR := build/mre_r120
+R120_BUILD := $(ROOT)/$(R120_DIR)
+R120_PERIOD := 8.33
+R120_ENV := BUILD_DIR=$(R120_DIR) CORE_CLOCK_PERIOD=$(R120_PERIOD)
+
+round1_inputs := $(ROOT)/eco/round1.tcl $(ROOT)/eco/stage_effort.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES) $(R120_BUILD)/6_base.odb
+round1_route_inputs := $(ROOT)/$(SCRIPTS)/eco_route.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(SETTINGS) $(SDC_FILES) $(R120_BUILD)/6_round1_placed.odb
+r120_finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SETTINGS) $(SDC_FILES) $(R120_BUILD)/6_eco.odb
+
+$(R120_BUILD)/%.hash: FORCE
+	@mkdir -p $(R120_BUILD)
+	@cat $($*_inputs) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(R120_BUILD)/round1.hash: $(R120_BUILD)/6_base.odb
+$(R120_BUILD)/round1_route.hash: $(R120_BUILD)/6_round1_placed.odb
+$(R120_BUILD)/r120_finish.hash: $(R120_BUILD)/6_eco.odb
+
+# The base's routed database and its synthesized netlist, against which the
+# revision is proved equivalent.
+$(R120_BUILD)/6_base.odb: $(BUILD)/6_final.odb $(BUILD)/1_synth.v
+	mkdir -p $(R120_BUILD)
+	cp $(BUILD)/1_synth.v $(R120_BUILD)/1_synth.v
+	cp $< $@
+
+$(R120_BUILD)/6_round1_placed.odb: $(R120_BUILD)/round1.hash
+	cd $(ROOT) && $(R120_ENV) $(OPENROAD) eco/round1.tcl 2>&1 | tee $(R120_BUILD)/round1.log
+
+$(R120_BUILD)/6_round1.odb: $(R120_BUILD)/round1_route.hash
+	cd $(ROOT) && $(R120_ENV) ROUTE_INPUT=6_round1_placed ROUTE_OUTPUT=6_round1 \
+	  $(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(R120_BUILD)/round1_route.log
+
+$(R120_BUILD)/6_eco.odb: $(R120_BUILD)/6_round1.odb
+	cp $< $@
+
+$(R120_BUILD)/6_final.odb: $(R120_BUILD)/r120_finish.hash
+	cd $(ROOT) && $(R120_ENV) $(OPENROAD) $(SCRIPTS)/finish.tcl 2>&1 | tee $(R120_BUILD)/6_final.log
+
+$(R120_BUILD)/mre_%.lib: $(R120_BUILD)/6_final.odb $(ROOT)/$(SCRIPTS)/corner_views.tcl $(SETTINGS)
+	cd $(ROOT) && $(R120_ENV) VIEW_CORNER=$* $(OPENROAD) $(SCRIPTS)/corner_views.tcl 2>&1 | tee $(R120_BUILD)/views_$*.log
+
+.PHONY: r120
+r120: $(R120_BUILD)/6_final.odb $(R120_BUILD)/mre_slow.lib $(R120_BUILD)/mre_fast.lib
 
 # Macro places and every shape of the power grid against the base, which
 # sign-off's [frozen] table does not hold.
