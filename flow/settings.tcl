@@ -183,9 +183,12 @@ set route_threads 8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-# Setup is repaired on the routed database with a little margin for the
-# difference between the flow's extraction and sign-off's.
-set eco_setup_margin 0.03
+# The eco stage routes the block again after its repair, which moved r14's
+# worst slack by 0.24 ns, so setup is repaired with that much margin.
+set eco_setup_margin 0.25
+# Clock pins over this slew at the slow corner go to a nearer leaf; sign-off
+# holds them to 150 ps at the typical corner, which was 188 ps here.
+set clock_sink_slew 0.17
 
 # HAND-OFF VIEWS
 set stream_layer_map $platform_dir/sg13g2.map

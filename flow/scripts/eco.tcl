@@ -22,8 +22,13 @@ foreach {layer adjustment} $layer_adjustments {
 # Extraction drops the router's patches from the database, after which the
 # router stops on non-orthogonal wires (DRT-1010), so the SPEF comes from a
 # session of its own.
+# The placement estimate stands for nets that the repair makes or changes;
+# every routed net takes its extracted values. Read with no estimate, the new
+# buffers' nets had no wire at all, and r14's repair made a size-1 buffer
+# drive 320 fF.
 set ::env(SPEF_STAGE) 6_route
 exec openroad -no_init -exit $scripts_dir/route_spef.tcl >@ stdout 2>@ stderr
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_route_$corner.spef
 }
@@ -37,7 +42,51 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-repair_design
+
+# CLOCK SINKS
+# A flip-flop hung straight on an upper tree net far from its driver saw
+# 151.5 ps of clock slew at the typical corner in r14, over sign-off's limit
+# of 150. Each sink over the limit at the slow corner moves to the nearest
+# leaf net that has a free load.
+set moved_sinks 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_sink_slew} {
+    continue
+  }
+  set sink [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
+  if {$sink eq "NULL"} {
+    continue
+  }
+  lassign [$sink getAvgXY] found x y
+  set best ""
+  set best_distance inf
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq [$sink getNet] || [llength [$net getITerms]] > $clock_max_fanout} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [[$iterm getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance && [string match *leaf* [$net getName]]} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best ne ""} {
+    $sink disconnect
+    $sink connect $best
+    incr moved_sinks
+  }
+}
+puts "eco: $moved_sinks clock sinks moved to a nearer leaf net"
+
+# Slew, capacitance and setup keep margins for the change that routing the
+# block again brings: in r14 the repair reached +0.027 ns on the extracted
+# database and the rerouted block read -0.213 ns.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
