@@ -48,16 +48,31 @@ remove_fillers
 # 151.5 ps of clock slew at the typical corner in r14, over sign-off's limit
 # of 150. Each sink over the limit at the slow corner moves to the nearest
 # leaf net that has a free load.
+# The net at the head of a net's buffer chain: a clock gate's output or the
+# clock port's net. A sink stays under the same head.
+proc clock_head {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 set moved_sinks 0
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin slew_max] <= $clock_sink_slew} {
     continue
   }
-  set sink [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
-  if {$sink eq "NULL"} {
-    continue
-  }
+  set sink [sta::sta_to_db_pin $pin]
   lassign [$sink getAvgXY] found x y
+  set head [clock_head [$sink getNet]]
   set best ""
   set best_distance inf
   foreach net [$block getNets] {
@@ -68,7 +83,7 @@ foreach pin [get_pins -hierarchical */CLK] {
       if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
         lassign [[$iterm getInst] getLocation] driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance && [string match *leaf* [$net getName]]} {
+        if {$distance < $best_distance && [string match *leaf* [$net getName]] && [clock_head $net] eq $head} {
           set best $net
           set best_distance $distance
         }
