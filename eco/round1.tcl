@@ -17,8 +17,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Scan control setup is timed in shift and capture only, as in the flow.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
+# As in the base's eco stage, the placement estimate stands for the nets
+# that the round makes or changes, and the extraction for the rest.
 set ::env(SPEF_STAGE) 6_base
 exec openroad -no_init -exit $scripts_dir/route_spef.tcl >@ stdout 2>@ stderr
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_base_$corner.spef
 }
@@ -42,8 +45,9 @@ report_corners "after sizing by stage effort"
 
 # REPAIR
 # What sizing leaves goes to the resizer's own moves (sizing, buffering,
-# swapping pins, cloning), then hold.
-repair_design
+# swapping pins, cloning), then hold. The margins are the eco stage's, for
+# the change that routing the block again brings.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 report_corners "after repair"
