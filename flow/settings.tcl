@@ -167,6 +167,7 @@ set congestion_iterations 10
 set route_setup_margin 0.1
 set route_slew_margin 20
 set route_cap_margin 15
+set repair_max_transition 0.5
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 3
 set antenna_rounds 3

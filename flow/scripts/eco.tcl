@@ -22,26 +22,39 @@ foreach {layer adjustment} $layer_adjustments {
 # Extraction drops the router's patches from the database, after which the
 # router stops on non-orthogonal wires (DRT-1010), so the SPEF comes from a
 # session of its own.
-# The placement estimate stands for nets that the repair makes or changes;
-# every routed net takes its extracted values. Read with no estimate, the new
-# buffers' nets had no wire at all, and r14's repair made a size-1 buffer
-# drive 320 fF.
 set ::env(SPEF_STAGE) 6_route
 exec openroad -no_init -exit $scripts_dir/route_spef.tcl >@ stdout 2>@ stderr
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_route_$corner.spef
-}
-report_corners "routed, extracted"
 
-# REPAIR
-# Fill comes out so that new and resized cells can be legalized.
+# GLOBAL ROUTES AGAIN
+# An incremental detailed route, with only the changed nets' wires removed,
+# stopped on a pin of an unchanged cell in an unchanged row (DRT-1231 on
+# _43480_/Y in r12 and r13), while the same database routed from fresh
+# global routes did not. So every signal wire is removed and the block is
+# routed globally afresh; the repair's changes then follow those routes.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_iterations $congestion_iterations -allow_congestion
+
+# SIZING ON THE EXTRACTION
+# Sizing keeps every net, so the extracted values stay true for it. Setup
+# keeps a margin for the change that routing the block again brings: r14's
+# repair reached +0.027 ns on the extraction and the rerouted block read
+# -0.213 ns.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_route_$corner.spef
+}
+report_corners "routed, extracted"
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup"
+report_corners "after sizing on the extraction"
 
 # CLOCK SINKS
 # A flip-flop hung straight on an upper tree net far from its driver saw
@@ -66,6 +79,7 @@ proc clock_head {net} {
 }
 
 set moved_sinks 0
+global_route -start_incremental
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin slew_max] <= $clock_sink_slew} {
     continue
@@ -96,14 +110,21 @@ foreach pin [get_pins -hierarchical */CLK] {
     incr moved_sinks
   }
 }
+global_route -end_incremental -allow_congestion
 puts "eco: $moved_sinks clock sinks moved to a nearer leaf net"
 
-# Slew, capacitance and setup keep margins for the change that routing the
-# block again brings: in r14 the repair reached +0.027 ns on the extracted
-# database and the rerouted block read -0.213 ns.
+# REPAIR ON GLOBAL ROUTES
+# A buffer's new net has no extracted values, and r14's repair on the SPEF
+# alone made a size-1 buffer drive 320 fF to a bank's A_DIN (2.69 ns of
+# slew). So slew, capacitance, the rest of setup and hold are repaired on the
+# global routes, as in the route stage.
+estimate_parasitics -global_routing
+report_corners "at global route"
+set_max_transition $repair_max_transition [current_design]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+report_corners "after repair at global route"
 
 # Only new and resized cells are legalized. The rest are locked, so that no
 # cell moves that the repair did not touch.
@@ -120,30 +141,13 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/6_eco_congestion.rpt
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
-# ROUTE AGAIN
-# An incremental detailed route, with only the changed nets' wires removed,
-# stopped on a pin of an unchanged cell in an unchanged row (DRT-1231 on
-# _43480_/Y in r12 and r13), while the same database routed from fresh
-# global routes did not. So every signal wire is removed and the block is
-# routed again, with the cells and the clock tree as they stand.
 puts "eco: [llength $changed] cells new or resized"
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-global_route -congestion_iterations $congestion_iterations -allow_congestion \
-  -congestion_report_file $build_dir/6_eco_congestion.rpt -verbose
 
 # ANTENNAS, FILL AND DETAILED ROUTE
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin \

@@ -43,6 +43,12 @@ report_corners "after global route"
 # timing are repaired again on the global routes. Slew, capacitance and
 # setup keep margins for what global routing still misses against the
 # extracted layout, and hold repair may not take the setup margin.
+# Behind weak drivers, long wires made the extracted delays of r14's worst
+# path much longer than global route's estimate (a size-1 inverter driving
+# 73 fF took 0.99 ns, a flip-flop driving 196 fF 1.16 ns). A transition limit
+# well inside Liberty's makes the repair size or buffer such drivers, so that
+# the delays depend less on the wires.
+set_max_transition $repair_max_transition [current_design]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
