@@ -17,8 +17,8 @@ ci:
 .PHONY: signoff
 signoff: finish views r120
 	status=0; \
-	signoff run signoff/mre.toml --record || status=1; \
-	signoff run signoff/mre_r120.toml --record || status=1; \
+	signoff run signoff/mre.toml -j 8 --record || status=1; \
+	signoff run signoff/mre_r120.toml -j 8 --record || status=1; \
 	$(FLOW) check_frozen check_frozen_case || status=1; \
 	tests/size/run.sh build/mre/synth_cells.txt || status=1; \
 	tests/xcheck/run.sh build/signoff/xcheck || status=1; \

@@ -2,7 +2,7 @@ set eco_dir [file dirname [file normalize [info script]]]
 set scripts_dir [file normalize $eco_dir/../flow/scripts]
 source $scripts_dir/../settings.tcl
 set build_dir $::env(BUILD_DIR)
-set_thread_count 4
+set_thread_count $route_threads
 
 # ROUND 1 AT 8.33 NS
 # The base's routed database, timed at 8.33 ns on its own extraction.
@@ -16,23 +16,31 @@ set_dont_use $dont_use_cells
 unset_case_analysis [get_ports {scan_en test_mode}]
 # Scan control setup is timed in shift and capture only, as in the flow.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
-
-# As in the base's eco stage, the placement estimate stands for the nets
-# that the round makes or changes, and the extraction for the rest.
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set ::env(SPEF_STAGE) 6_base
 exec openroad -no_init -exit $scripts_dir/route_spef.tcl >@ stdout 2>@ stderr
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_base_$corner.spef
-}
-report_corners "base at 8.33 ns"
 
+# As in the base's eco stage, the block is routed globally afresh, sized on
+# its extraction, and repaired further on the global routes.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_iterations $congestion_iterations -allow_congestion
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_base_$corner.spef
+}
+report_corners "base at 8.33 ns, extracted"
 
 # STAGE EFFORT
 # Gates on the failing paths that drive far more than their size are sized
@@ -43,14 +51,20 @@ foreach pass {1 2} {
 }
 report_corners "after sizing by stage effort"
 
-# REPAIR
-# What sizing leaves goes to the resizer's own moves (sizing, buffering,
-# swapping pins, cloning), then hold. The margins are the eco stage's, for
-# the change that routing the block again brings.
+# SIZING ON THE EXTRACTION
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup"
+report_corners "after sizing on the extraction"
+
+# REPAIR ON GLOBAL ROUTES
+# What sizing leaves goes to the resizer's other moves on the global routes,
+# then hold, with the eco stage's limits and margins.
+estimate_parasitics -global_routing
+report_corners "at global route"
+set_max_transition $repair_max_transition [current_design]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-report_corners "after repair"
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+report_corners "after repair at global route"
 
 # LEGALIZE
 # Only new and resized cells move; every other cell is locked meanwhile.

@@ -60,7 +60,7 @@ report_corners "after sizing on the extraction"
 # A flip-flop hung straight on an upper tree net far from its driver saw
 # 151.5 ps of clock slew at the typical corner in r14, over sign-off's limit
 # of 150. Each sink over the limit at the slow corner moves to the nearest
-# leaf net that has a free load.
+# leaf net that has a free load. Only flip-flops move.
 # The net at the head of a net's buffer chain: a clock gate's output or the
 # clock port's net. A sink stays under the same head.
 proc clock_head {net} {
@@ -85,6 +85,10 @@ foreach pin [get_pins -hierarchical */CLK] {
     continue
   }
   set sink [sta::sta_to_db_pin $pin]
+  # A clock gate moved a level down would take its whole subtree with it.
+  if {![string match sg13g2_*df* [[[$sink getInst] getMaster] getName]]} {
+    continue
+  }
   lassign [$sink getAvgXY] found x y
   set head [clock_head [$sink getNet]]
   set best ""
