@@ -23,8 +23,9 @@ foreach {layer adjustment} $layer_adjustments {
 set ::env(SPEF_STAGE) 6_base
 exec openroad -no_init -exit $scripts_dir/route_spef.tcl >@ stdout 2>@ stderr
 
-# As in the base's eco stage, the block is routed globally afresh, sized on
-# its extraction, and repaired further on the global routes.
+# As in the base's eco stage, the block is routed globally afresh and sized
+# on its extraction, and slew, capacitance and hold are repaired on the
+# global routes.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -56,14 +57,15 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup"
 report_corners "after sizing on the extraction"
 
 # REPAIR ON GLOBAL ROUTES
-# What sizing leaves goes to the resizer's other moves on the global routes,
-# then hold, with the eco stage's limits and margins.
+# Slew, capacitance and hold are repaired on the global routes, with the eco
+# stage's limits and margins. Setup is not: on r14's database the global
+# routes read -0.750 ns where the extraction read +0.210 ns, and repair to
+# that figure would spend the round's budget.
 estimate_parasitics -global_routing
 report_corners "at global route"
 set_max_transition $repair_max_transition [current_design]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
 report_corners "after repair at global route"
 
 # LEGALIZE
