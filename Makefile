@@ -1,8 +1,8 @@
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case check_frozen check_frozen_case base_cells integration_tables r120
+.PHONY: synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report
 
-synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case check_frozen check_frozen_case base_cells integration_tables r120:
+synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report:
 	$(FLOW) $@
 
 # LANDING CHECKS
@@ -20,6 +20,7 @@ signoff: finish views r120
 	signoff run signoff/mre.toml -j 8 --record || status=1; \
 	signoff run signoff/mre_r120.toml -j 8 --record || status=1; \
 	$(FLOW) check_frozen check_frozen_case || status=1; \
+	$(FLOW) clock_report || status=1; \
 	tests/size/run.sh build/mre/synth_cells.txt || status=1; \
 	tests/xcheck/run.sh build/signoff/xcheck || status=1; \
 	tests/latency/run.sh build/signoff/latency || status=1; \

@@ -50,11 +50,11 @@ the testbench run or flow run that covers it. Run names are the testbench's
    * - The block's 3% IR limit is measured from feeds at the chip's TopMetal2 crossings, and the chip's own drop up to those feeds adds to it.
      - serious as reported
      - None to the limit: the block has one level, so the 3% is its own, and the chip's grid has its own budget up to the block's TopMetal1 pins. The integration notes state the split and the feed pitch.
-     - sign-off ``ir`` with sources at the assumed feeds (not yet run: it needs the routed database)
+     - sign-off ``ir`` with 261 sources a net at the assumed feeds (r12 onwards: 0.09% on each rail)
    * - The early SRAM clock was overstated, SRAM input hold was unbudgeted, and MEN and WEN setup is positive.
      - minor
      - The plan uses 0.15 to 0.3 ns of early clock, budgets about 1,000 hold cells in the channels, and counts MEN setup (up to 0.97 ns) in the E4 budget.
-     - clock-tree runs r05, r07 and r08 (SRAM clock lead on the capture registers, hold buffers)
+     - clock-tree runs r05, r07, r08 and r14 (SRAM clock lead on the capture registers, hold buffers); sign-off ``slack`` on the SRAM read and E4 paths in every full run
 
 Second review
 -------------

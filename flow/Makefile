@@ -191,6 +191,15 @@ $(R120_BUILD)/mre_%.lib: $(R120_BUILD)/6_final.odb $(ROOT)/$(SCRIPTS)/corner_vie
 .PHONY: r120
 r120: $(R120_BUILD)/6_final.odb $(R120_BUILD)/mre_slow.lib $(R120_BUILD)/mre_fast.lib
 
+# CLOCK REPORTS
+# Insertion, spread and port register arrivals of each revision's final
+# database, for the integration notes.
+.PHONY: clock_report
+clock_report: $(BUILD)/6_final.odb $(R120_BUILD)/6_final.odb
+	cd $(ROOT) && $(OPENROAD) $(SCRIPTS)/clock_report.tcl > $(BUILD)/clock_report.log 2>&1
+	cd $(ROOT) && $(R120_ENV) $(OPENROAD) $(SCRIPTS)/clock_report.tcl > $(R120_BUILD)/clock_report.log 2>&1
+	cat $(BUILD)/6_final_clock.rpt $(R120_BUILD)/6_final_clock.rpt
+
 # Macro places and every shape of the power grid against the base, which
 # sign-off's [frozen] table does not hold.
 check_frozen: $(BUILD)/6_final.odb $(R120_BUILD)/6_final.odb

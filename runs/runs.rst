@@ -116,3 +116,21 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 48 after 10 iterations
      - 0 router violations; sign-off DRC passes
      - 0.636 (synthesis)
+   * - r13-clean-chain
+     - 897a7e0
+     - GDS and a full sign-off run, from a clean checkout by ``make signoff``
+     - -0.427 (8.70, sign-off); +0.001 after the tree
+     - -16.33 (8.70, sign-off, 116 endpoints)
+     - met at both corners in every mode (sign-off)
+     - 48 after 10 iterations
+     - 0 router violations; sign-off DRC passes
+     - 0.636 (synthesis)
+   * - r14-closure-flow
+     - 2880b8f
+     - GDS and a full sign-off run, from a clean checkout by ``make signoff``
+     - -0.213 (8.70, sign-off); -0.526 before the eco stage
+     - -4.33 (8.70, sign-off, 53 endpoints)
+     - met at both corners in every mode (sign-off)
+     - 0
+     - 0 router violations
+     - 0.636 (synthesis)
