@@ -19,7 +19,8 @@ whose master has an output or at least two inputs: logic, buffers, clock
 buffers, clock gates, flip-flops and tie cells. Fill, antenna diodes and the
 14 macros carry no function and are left out, as sign-off's frozen figures
 leave them out. ``make base_cells`` counts them on the base's routed
-database; ``signoff/mre_r120.toml`` computes the share from sign-off's
+database: 47,968 on r15's, so the rounds may change at most 1,918.
+``signoff/mre_r120.toml`` computes the share from sign-off's
 ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``,
 and a cell that is both resized and moved counts twice.
 
