@@ -36,6 +36,9 @@ global_connect
 check_placement -verbose
 set drc_report $build_dir/${output}_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
+# Routed again in whole, the base needed a fourth antenna round (r15: 43, 6,
+# 1 and 1 nets after three), so a round's route takes up to six.
+set antenna_rounds 6
 source $scripts_dir/antenna_rounds.tcl
 
 # Extraction drops the router's patches, so the database is written first.
