@@ -56,6 +56,15 @@ report_corners "routed, extracted"
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup"
 report_corners "after sizing on the extraction"
 
+# ELECTRICAL
+# r15 left 16 bank write data pins over their slew limit (0.595 ns at the
+# slow corner), each driven by a buf_4 through 0.28 to 0.35 pF of channel
+# wire that the global routes had underestimated. Their drivers are sized up
+# on the extraction.
+source $scripts_dir/../../eco/stage_effort.tcl
+source $scripts_dir/../../eco/electrical.tcl
+puts "eco: [upsize_electrical 3] drivers sized up for slew or capacitance"
+
 # CLOCK SINKS
 # A flip-flop hung straight on an upper tree net far from its driver saw
 # 151.5 ps of clock slew at the typical corner in r14, over sign-off's limit
@@ -161,6 +170,9 @@ global_connect
 check_placement -verbose
 set drc_report $build_dir/6_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
+# Routed again in whole, r15 left one antenna net after three rounds (43,
+# 6, 1 and 1 nets), so this stage takes up to six.
+set antenna_rounds 6
 source $scripts_dir/antenna_rounds.tcl
 
 # Extraction drops the router's patches, so the database is written first.
