@@ -56,6 +56,12 @@ report_corners "after sizing by stage effort"
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup"
 report_corners "after sizing on the extraction"
 
+# ELECTRICAL
+# Drivers over a slew or capacitance limit are sized up on the extraction,
+# as in the base's eco stage.
+source $eco_dir/electrical.tcl
+puts "round1: [upsize_electrical 3] drivers sized up for slew or capacitance"
+
 # REPAIR ON GLOBAL ROUTES
 # Slew, capacitance and hold are repaired on the global routes, with the eco
 # stage's limits and margins. Setup is not: on r14's database the global
