@@ -47,8 +47,11 @@ what is left on the extraction, with the eco stage's 0.25 ns of margin for
 the change that routing again brings. Sizing keeps every net, so the
 extracted values stay true for the sized paths.
 
-Slew, capacitance and hold are then repaired on fresh global routes, with
-the eco stage's 0.5 ns transition limit. Setup is not repaired there: on
+Drivers left over a slew or capacitance limit on the extraction are then
+sized up one step at a time (``eco/electrical.tcl``), as in the base's eco
+stage, which cleared the 16 bank write data pins that r15 left over their
+slew limit. Slew, capacitance and hold are then repaired on fresh global
+routes, with the eco stage's 0.5 ns transition limit. Setup is not repaired there: on
 r14's database the global routes read -0.750 ns where the extraction read
 +0.210 ns after sizing, and repair to that figure would spend the budget.
 
