@@ -187,6 +187,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The eco stage routes the block again after its repair, which moved r14's
 # worst slack by 0.24 ns, so setup is repaired with that much margin.
 set eco_setup_margin 0.25
+# Hold repaired to +0.050 ns at global route read -0.020 ns at the fast
+# corner once r16 was routed again, so hold keeps this much there.
+set eco_hold_margin 0.12
 # Clock pins over this slew at the slow corner go to a nearer leaf; sign-off
 # holds them to 150 ps at the typical corner, which was 188 ps here.
 set clock_sink_slew 0.17

@@ -136,7 +136,7 @@ report_corners "at global route"
 set_max_transition $repair_max_transition [current_design]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $route_setup_margin
 report_corners "after repair at global route"
 
 # Only new and resized cells are legalized. The rest are locked, so that no
