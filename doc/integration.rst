@@ -105,26 +105,26 @@ clock pin at the block's edge.
      - 120 MHz grade, 8.33 ns
    * - ``core_clk`` at the register clock pins, min / mean / max (ns)
      - slow
-     - to be filled
-     - to be filled
+     - 1.785 / 2.125 / 2.460
+     - not built yet
    * - ``core_clk`` at the register clock pins, min / mean / max (ns)
      - fast
-     - to be filled
-     - to be filled
+     - 0.698 / 0.824 / 0.961
+     - not built yet
    * - ``qm_`` port registers against the ``core_clk`` mean, min / max (ns)
-     - slow, fast
-     - to be filled
-     - to be filled
+     - slow; fast
+     - -0.179 / -0.081; -0.065 / -0.036
+     - not built yet
    * - ``cfg_clk`` at the register clock pins, min / mean / max (ns)
-     - slow, fast
-     - to be filled
-     - to be filled
+     - slow; fast
+     - 0.906 / 0.935 / 1.024; 0.349 / 0.359 / 0.401
+     - not built yet
 
-The figures are to be filled from the ``make signoff`` run, by the flow's
-clock report (``flow/scripts/report_clock.tcl``) on each revision's final
-database, and checked against sign-off's ``clock_latency_ns`` and
-``port_skew_ns`` from ``signoff/mre.toml`` and ``signoff/mre_r120.toml`` in
-that run.
+The base's figures are r16's, from ``make clock_report``
+(``flow/scripts/report_clock.tcl`` on the final database and each corner's
+SPEF). The revision keeps the base's tree, so its arrivals can differ only by
+its wires and the loads of resized cells; they are to be read from its own
+final database when it is built.
 
 SRAM placement
 --------------

@@ -134,3 +134,21 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 0
      - 0 router violations
      - 0.636 (synthesis)
+   * - r15-eco-margins
+     - 643c5e5 route, 73e8f3b eco and sign-off (r14's layout to the tree)
+     - GDS and a full sign-off run
+     - +0.013 (8.70, sign-off); -0.082 before the eco stage
+     - 0 (8.70, sign-off)
+     - +0.010 (fast, sign-off), met in every mode
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 0.873 placed cell area (sign-off)
+   * - r16-base-closure
+     - 98cbd2e eco, 62163c8 sign-off (r15's layout to the route)
+     - GDS and a full sign-off run
+     - +0.087 (8.70, flow's extraction of the final database)
+     - 0
+     - -0.020 (fast, sign-off), 3 endpoints
+     - 0
+     - 0 router violations
+     - see the record

@@ -7,49 +7,52 @@ two ring directions, walks this module's port lists and returns one 40-bit
 copy record per copy on five credit-based enqueue lanes, keeping each flow's
 copies in order. It is one flat block in IHP SG13G2 with 14 SRAM macros,
 built by the project's own Yosys and OpenROAD flow at 115 MHz, with a 120 MHz
-revision planned as a timing ECO on the routed database.
+revision made by timing ECO rounds on the routed 115 MHz database.
 
-![Routed block, run r12](runs/r12-queue-scan-runs/layout.png)
+![Routed block, run r16](runs/r16-base-closure/layout.png)
 
-The block is **not signed off**. RTL freeze is declared (doc/plan.rst, RTL
-freeze). The first full pass reached GDS (run r12) and the
-whole sign-off ran on it in every mode at both corners: 24 checks passed,
-DRC and LVS among them, and what failed is listed below and in
-signoff/pending. Its figures are in runs/signoff.csv. Setup misses by 0.489 ns at 115 MHz, and the
-eco stage meant to close it does not yet finish.
+The block is **not signed off**. The 115 MHz base was rebuilt and run
+through sign-off four times in this round of closure (runs r13 to r16, each a full
+`signoff run` in every mode at both corners): r15 met setup and hold in
+every mode and corner, with DRC and LVS clean, and failed on 16 bank write
+data pins over their slew limit and one antenna net. r16 cleared half of
+those slews and moved the others, and missed hold by 0.020 ns on three
+endpoints at the fast corner; one antenna net remains. All three misses come
+from the eco stage routing the whole block again after its repair (see
+Open), and stand in signoff/pending with their figures. The 120 MHz
+revision's rounds, configuration and frozen check are written, and round 1
+is being built on r16's base; it has no sign-off run yet.
 
 The block is one flat level, so the sign-off command's timing is the flat
 timing of the whole block; there is no partition to time across.
 
 ## Targets and results
 
-Figures come from run r12 (runs/r12-queue-scan-runs) on the RTL of 1144ce1
-and the flow of 5bb8be5 to 5647e57, and from `signoff run` on r12's GDS
-(sign-off 1.6d) unless another run is named.
+Figures come from `signoff run signoff/mre.toml` (sign-off 1.6d) on run
+r16 (runs/r16-base-closure), commit 62163c8, unless another run is named.
 Timing is at the slow corner with 5% derates unless stated.
 
-| target | specification | measured | run |
+| target | specification | 115 MHz base | 120 MHz revision |
 | --- | --- | --- | --- |
-| core_clk 115 MHz, setup | 8.70 ns | WNS -0.489 ns, 127 of 14,215 endpoints (sign-off); +0.001 ns after the clock tree | r12 |
-| core_clk 120 MHz after the ECO | 8.33 ns | not started | |
-| hold, slow and fast corners | met | met in func, shift and capture at both corners (sign-off) | r12 |
-| cfg_clk | 20 ns | met (sign-off) | r12 |
-| throughput, workload conditions | 4.0 copies per cycle | 4.467 at LANES = 5, with flow order | bench, 1144ce1 |
-| first copy after acceptance | 13 cycles | E8, E12 with an emptied head entry | `latency` bench run |
-| successor request | 5 cycles | 4 | `latency` bench run |
-| cells | about 30,000 | 41,601, 33,828 without buffers (LANES = 5) | synthesis at RTL freeze |
-| outline | rectangle 1.6:1, 50% starting utilization | core 2880.00 x 1803.06 um, 0.499 | r12 |
-| qm_ port registers | near the mean clock arrival | +0.040 to +0.173 ns from the mean (slow) | r12, after the tree |
-| global route overflow | none | 48 routing cells at the mouths of ch2 | r12 |
-| detailed route | clean | 0 router violations; sign-off routing check passes | r12 |
-| DRC, LVS | clean | both pass (sign-off's KLayout DRC with the kit's decks, 83 minutes for the whole run) | r12 |
-| antennas | none | 69 nets over the ratio | r12 |
-| slew and capacitance | Liberty's limits | 37 pins over the slew limit, 8 over capacitance (slow) | r12 |
-| static IR drop | 3% per rail | 0.09% on VDD and on VSS at 91.2 mW | r12, sign-off ir and power on 55e1f57's feed points |
-| crossings | every crossing listed | 10 of 10 | r12, sign-off crossings with 55e1f57's entries |
-| scan chains | eight, flushed at 25 MHz | all eight pass the shift simulation | r12 final netlist |
-| coverage | 90% lines and branches | 99.75% and 98.97% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
+| core_clk setup, func, slow corner | 8.70 ns (base), 8.33 ns (revision) | met in every mode (sign-off); +0.087 ns on the flow's extraction of r16's final database, which gives sign-off's figures (doc/plan.rst); r15 +0.013 ns (sign-off) | not built; r15's base read -0.357 ns at 8.33 ns before the rounds |
+| setup, shift and capture | 40 ns | met (sign-off) | not built |
+| hold, every mode, slow, typical and fast | met | fast corner -0.020 ns on 3 endpoints in func and capture (r16); met everywhere in r15 | not built |
+| cfg_clk | 20 ns | met (sign-off) | not built |
+| ECO instance budget | 4% of the base's functional instances | | 1,918 of 47,968 allowed (r15's count) |
+| throughput, workload conditions | 4.0 copies per cycle | 4.467 at LANES = 5 (bench) | the same RTL |
+| first copy after acceptance | 13 cycles | E8, E12 with an emptied head entry (bench) | the same RTL |
+| successor request | 5 cycles | 4 cycles (bench) | the same RTL |
+| cells | about 30,000 | 41,601 at synthesis, 33,828 without buffers (LANES = 5); 47,968 functional instances routed (r15) | |
+| outline | rectangle 1.6:1, 50% starting utilization; die at most 5,300,000 um2 | core 2880.00 x 1803.06 um (0.499); die 2900.16 x 1825.74 um, 5,294,938 um2 | the same |
+| static IR drop | 3% per rail | 0.09% on each rail (r12 to r15) | |
+| DRC, LVS | clean | both clean (r15) | |
+| antennas | none | one net, 279 against 200 (r16) | |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 8 bank `A_DIN` pins over 0.595 ns, worst 0.722 ns; capacitance and fanout met (r16) | |
+| clock pin slew | 150 ps at the typical corner | met (r15, r16) | |
+| scan | eight chains flushed at 25 MHz | all eight pass on the final netlist (r14) | |
+| coverage, mutants | sign-off's bars | 99.75% lines, 98.97% branches; mutants 29 of 30, control 20 of 20 | the same bench |
+| CI | about 20 minutes | 16 minutes, 10 passed (6d4794d) | |
+
 
 ## Use
 
@@ -60,69 +63,82 @@ Icarus Verilog and the IHP SG13G2 PDK. The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants`,
-the four-state check and the latency case, the flow through placement
-(`make place`), `signoff run --early` on the placed database, the floorplan
-check and the scan shift simulation, each own check with its failing case,
-and ends with a line `N passed, N failed`.
+the four-state check and the latency cases beside the flow through placement
+(`make place`), then `signoff run --early` on the placed database, the size
+check, the floorplan check and the scan shift simulation, each own check
+with its failing case, and ends with a line `N passed, N failed`. It takes
+13 to 14 minutes on this machine, nearly all of it placement.
 
 Flow stages: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make cts`, `make route`, `make finish`, `make views`; databases go to
-`build/mre/`, and a stage runs again when the content of its inputs changes.
-`make eco` repairs timing on the routed database but is not yet in the
-chain (see Open). `make signoff` rebuilds the block from a clean checkout to GDS and
-its views, then runs `signoff run signoff/mre.toml` and the project's own
-checks: the four-state reset check, the latency case, the floorplan and
-scan-target check and the scan shift simulation of the final netlist. Only
-the command's `SIGNOFF PASS` signs the block off.
+`make cts`, `make route`, `make eco`, `make finish`, `make views`;
+databases go to `build/mre/`, and a stage runs again when the content of its
+inputs changes (each stage hashes the settings up to its own section).
+`make r120` builds the 120 MHz revision in `build/mre_r120/` from the
+base's routed database: the ECO rounds in `eco/`, the route after each
+round, the finish stage and the views at 8.33 ns.
+
+`make signoff` builds both revisions from a clean checkout to GDS and their
+views, base first, then runs `signoff run` on `signoff/mre.toml` and
+`signoff/mre_r120.toml` with `--record` and the project's own checks. Only
+the command's `SIGNOFF PASS` signs a revision off.
 
 ## Own checks
 
 The sign-off command does not trace scan chains, judge pin order or
-utilization, or simulate with unknowns, so the project checks these itself.
-Each check is run on a committed bad case as well, which must fail it.
+utilization, hold the size to the specification's estimate, compare a
+revision's macros and grid with the base, or simulate with unknowns, so the
+project checks these itself. Each check is run on a committed bad case as
+well, which must fail it.
 
 | check | script | bad case |
 | --- | --- | --- |
+| cells without buffers inside the specification's estimate for the lane count | tests/size/run.sh | tests/cases/size_over |
 | no control output unknown after reset (Icarus, four-state) | tests/xcheck/run.sh | tests/cases/xcheck_credit_reset |
-| latency bounds of the interface (bench assertions) | tests/latency/run.sh | tests/cases/latency_extra_stage |
+| latency bounds and reset release counts of the interface (bench assertions) | tests/latency/run.sh | tests/cases/latency_extra_stage, tests/cases/latency_release_cfg |
 | starting utilization, aspect ratio, keep-outs, pin sides, south pin order, macro orientation, chains, routing layers | flow/scripts/check_floorplan.tcl | tests/cases/floorplan_misplaced |
 | scan shift through all eight chains at 25 MHz | tests/scan/run.sh | tests/cases/scan_swapped_flops |
+| the revision's macro places and every grid shape equal the base's | flow/scripts/check_frozen.tcl | tests/cases/frozen_moved_macro |
 
 ## Documents
 
 - `doc/plan.rst`: the specification's plan, pipeline, units, floorplan,
-  clocking and the RTL freeze.
+  clocking, the RTL freeze and the timing correlation with sign-off.
 - `doc/interface.rst`: ports, records, registers, tables and resets, written
   to verify from.
 - `doc/design_review.rst`: both reviews' findings and the runs that cover them.
-- `doc/integration.rst`: pin order, SRAM placement, supply and resets for the
-  chip.
+- `doc/integration.rst`: pin order, SRAM placement, clocks, supply and resets
+  for the chip, for both revisions.
+- `doc/eco.rst`: the 120 MHz ECO rounds, how each was chosen, and the
+  instance budget.
 - `runs/runs.rst`: the table of runs and a record of each.
 
 ## Open
 
-- Setup at 115 MHz: -0.489 ns on 127 endpoints (r12). The worst path runs
-  through a weak gate driving 92 fF, three `buf_1` repeaters and a hold delay
-  cell that the tree stage placed before the path became critical. The eco
-  stage repairs it on the flow's SPEF (to +0.040 ns) but its detailed route
-  stops on a resized cell's pin that has no access point (DRT-1231), so it is
-  out of the chain.
-- Antennas: 69 nets over the ratio in r12. The route stage now repairs them
-  again after detailed routing (69 to 4 to none in two rounds on a copy of
-  r12's database); not yet run in a full flow.
-- Slew and capacitance: 37 pins over the slew limit at the slow corner, worst
-  a bank's `A_DIN[63]` at 0.855 ns against 0.595, and 8 outputs over 300 fF.
-- Global route leaves 48 routing cells of overflow at the corners of the ch2
-  mouths, which detailed routing clears.
-- The 120 MHz timing ECO has not started.
-- The locked limits plan 60,000 cells, twice the specification's about
-  30,000 (signoff/pending, row planned_cells).
-- Two mutants survive, inside the bars: lost resets on the core reset
-  synchronizer's first stage and on a list bank's capture register, which no
-  behaviour stated in the interface can tell apart.
+- The eco stage routes the whole block again after its repair, because an
+  incremental detailed route stopped on an unchanged cell's pin (DRT-1231,
+  r13). Every repair is therefore judged on wires that then change: setup
+  repaired to +0.027 ns read -0.213 ns (r14), hold repaired to +0.050 ns read
+  -0.020 ns (r16), and 20 write data drivers sized on r15's wires left 8
+  other pins over the slew limit on the new ones. r17 runs the eco stage
+  with 0.12 ns of hold margin; the electrical sizing has no margin yet.
+- One antenna net in each of r15 and r16 survives six rounds of diodes
+  (r16: a scan hop, 279 against 200).
+- The 120 MHz revision: round 1 (sizing by stage effort and on the
+  extraction, electrical sizing, repair on global routes) is written and
+  being built on r16's base; there is no sign-off run of the revision, no
+  frozen check on it and no release.
+- The clock tree's spread is 0.675 ns at the slow corner (r16), larger
+  than r13's 0.567 ns, for 0.7 ns less insertion; the trunk from the west
+  pin and leaf clusters per unit that the plan describes were not built.
+- One mutant survives: a lost reset on a list bank's capture register, which
+  no output can show (argument in tb/mre_tb.sv beside the reset release
+  checks).
 - The SRAMs' fast Liberty is at -55 C while the standard cells' fast corner is
   -40 C; the flow and sign-off use the -55 C view at the fast corner.
-- The r12 database was built by the flow's stage scripts run one by one
-  (the make targets' stamps predate a comment change in the settings), with
-  the commits named above; `make signoff` from a clean checkout has not been
-  run end to end.
+- Sign-off times the cells with the platform's Liberty (revision 0.1.3); the
+  kit's own (0.1.4) is about 3% slower, and the flow follows sign-off
+  (doc/plan.rst, Timing correlation).
+- The runs from r15 on reuse earlier stages' databases where their inputs'
+  hashes match, and r15's route stage came from a trial run with the
+  committed script; `make signoff` from an empty build folder at the
+  current commit has not been run end to end (r13 and r14 were).
