@@ -146,9 +146,9 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
    * - r16-base-closure
      - 98cbd2e eco, 62163c8 sign-off (r15's layout to the route)
      - GDS and a full sign-off run
-     - +0.087 (8.70, flow's extraction of the final database)
+     - +0.087 (8.70, sign-off)
      - 0
      - -0.020 (fast, sign-off), 3 endpoints
      - 0
-     - 0 router violations
-     - see the record
+     - 0 router violations; sign-off DRC passes
+     - 0.874 placed cell area (sign-off)

@@ -30,7 +30,7 @@ Sign-off
      - r16
    * - setup
      - +0.013 ns
-     - +0.087 ns (flow's extraction, final database)
+     - +0.087 ns
    * - hold, fast corner
      - +0.010 ns
      - -0.020 ns on 3 endpoints, ``desc_queue.input_data[3]_reg/Q`` to the queue macro's ``A_DIN[3]`` (func and capture)
@@ -43,6 +43,14 @@ Sign-off
    * - antenna
      - one clock net, 215 against 200
      - ``reg_core.request_sync``, 279 against 200
+   * - DRC, LVS
+     - clean
+     - clean
+
+The run ended::
+
+    PASS  drc          3 of 3 items passed, 2118 s
+    SIGNOFF FAIL mre (not signed off): 25 passed; failed: slack, electrical; open: antenna
 
 Causes
 ------

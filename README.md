@@ -28,13 +28,14 @@ timing of the whole block; there is no partition to time across.
 
 ## Targets and results
 
-Figures come from `signoff run signoff/mre.toml` (sign-off 1.6d) on run
-r16 (runs/r16-base-closure), commit 62163c8, unless another run is named.
+Figures come from `signoff run signoff/mre.toml -j 8 --record` (sign-off
+1.6d) on run r16 (runs/r16-base-closure), commit 62163c8, recorded in
+runs/signoff.csv, unless another run is named.
 Timing is at the slow corner with 5% derates unless stated.
 
 | target | specification | 115 MHz base | 120 MHz revision |
 | --- | --- | --- | --- |
-| core_clk setup, func, slow corner | 8.70 ns (base), 8.33 ns (revision) | met in every mode (sign-off); +0.087 ns on the flow's extraction of r16's final database, which gives sign-off's figures (doc/plan.rst); r15 +0.013 ns (sign-off) | not built; r15's base read -0.357 ns at 8.33 ns before the rounds |
+| core_clk setup, func, slow corner | 8.70 ns (base), 8.33 ns (revision) | met in every mode: +0.087 ns (sign-off); r15 +0.013 ns | not built; r15's base read -0.357 ns at 8.33 ns before the rounds |
 | setup, shift and capture | 40 ns | met (sign-off) | not built |
 | hold, every mode, slow, typical and fast | met | fast corner -0.020 ns on 3 endpoints in func and capture (r16); met everywhere in r15 | not built |
 | cfg_clk | 20 ns | met (sign-off) | not built |
@@ -45,7 +46,7 @@ Timing is at the slow corner with 5% derates unless stated.
 | cells | about 30,000 | 41,601 at synthesis, 33,828 without buffers (LANES = 5); 47,968 functional instances routed (r15) | |
 | outline | rectangle 1.6:1, 50% starting utilization; die at most 5,300,000 um2 | core 2880.00 x 1803.06 um (0.499); die 2900.16 x 1825.74 um, 5,294,938 um2 | the same |
 | static IR drop | 3% per rail | 0.09% on each rail (r12 to r15) | |
-| DRC, LVS | clean | both clean (r15) | |
+| DRC, LVS | clean | both clean (r15, r16) | |
 | antennas | none | one net, 279 against 200 (r16) | |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 8 bank `A_DIN` pins over 0.595 ns, worst 0.722 ns; capacitance and fanout met (r16) | |
 | clock pin slew | 150 ps at the typical corner | met (r15, r16) | |
