@@ -152,3 +152,21 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 0
      - 0 router violations; sign-off DRC passes
      - 0.874 placed cell area (sign-off)
+   * - r17-eco-hold-margin
+     - e64fc74 eco (r16's layout to the route)
+     - GDS and a full sign-off run
+     - -0.026 (8.70, sign-off, 1 endpoint)
+     - -0.026
+     - -0.002 (fast, sign-off), 1 endpoint
+     - 0
+     - 0 router violations
+     - see the record
+   * - r16-r120-round1
+     - 62163c8 (r16's final database)
+     - the 120 MHz revision's round 1 to GDS, and its sign-off run
+     - -0.014 (8.33, sign-off, 1 endpoint); -0.283 before the round
+     - -0.014
+     - -0.014 (fast, sign-off), 2 endpoints
+     - 0
+     - 0 router violations
+     - 295 cells changed, 0.6% of the base's

@@ -20,8 +20,10 @@ those slews and moved the others, and missed hold by 0.020 ns on three
 endpoints at the fast corner; one antenna net remains. All three misses come
 from the eco stage routing the whole block again after its repair (see
 Open), and stand in signoff/pending with their figures. The 120 MHz
-revision's rounds, configuration and frozen check are written, and round 1
-is being built on r16's base; it has no sign-off run yet.
+revision's round 1 on r16's base (run r16-r120) took setup at 8.33 ns from
+-0.283 to -0.014 ns on one endpoint with 295 cells changed, and misses hold
+by 0.014 ns, four write data slews and one frozen clock buffer that the
+antenna repair moved; it is not signed off either.
 
 The block is one flat level, so the sign-off command's timing is the flat
 timing of the whole block; there is no partition to time across.
@@ -35,21 +37,21 @@ Timing is at the slow corner with 5% derates unless stated.
 
 | target | specification | 115 MHz base | 120 MHz revision |
 | --- | --- | --- | --- |
-| core_clk setup, func, slow corner | 8.70 ns (base), 8.33 ns (revision) | met in every mode: +0.087 ns (sign-off); r15 +0.013 ns | not built; r15's base read -0.357 ns at 8.33 ns before the rounds |
-| setup, shift and capture | 40 ns | met (sign-off) | not built |
-| hold, every mode, slow, typical and fast | met | fast corner -0.020 ns on 3 endpoints in func and capture (r16); met everywhere in r15 | not built |
-| cfg_clk | 20 ns | met (sign-off) | not built |
-| ECO instance budget | 4% of the base's functional instances | | 1,918 of 47,968 allowed (r15's count) |
+| core_clk setup, func, slow corner | 8.70 ns (base), 8.33 ns (revision) | met in every mode: +0.087 ns (sign-off); r15 +0.013 ns | -0.014 ns on 1 endpoint after round 1 (r16-r120, sign-off); -0.283 ns before it |
+| setup, shift and capture | 40 ns | met (sign-off) | met (r16-r120) |
+| hold, every mode, slow, typical and fast | met | fast corner -0.020 ns on 3 endpoints in func and capture (r16); met everywhere in r15 | fast corner -0.014 ns on 2 endpoints, -0.002 ns in shift (r16-r120) |
+| cfg_clk | 20 ns | met (sign-off) | met (r16-r120) |
+| ECO instance budget | 4% of the base's functional instances | | round 1 changed 295 cells, 0.6% of 47,968 (r15's count); sign-off's figure in its report |
 | throughput, workload conditions | 4.0 copies per cycle | 4.467 at LANES = 5 (bench) | the same RTL |
 | first copy after acceptance | 13 cycles | E8, E12 with an emptied head entry (bench) | the same RTL |
 | successor request | 5 cycles | 4 cycles (bench) | the same RTL |
 | cells | about 30,000 | 41,601 at synthesis, 33,828 without buffers (LANES = 5); 47,968 functional instances routed (r15) | |
 | outline | rectangle 1.6:1, 50% starting utilization; die at most 5,300,000 um2 | core 2880.00 x 1803.06 um (0.499); die 2900.16 x 1825.74 um, 5,294,938 um2 | the same |
-| static IR drop | 3% per rail | 0.09% on each rail (r12 to r15) | |
+| static IR drop | 3% per rail | 0.09% on each rail (r12 to r16) | |
 | DRC, LVS | clean | both clean (r15, r16) | |
-| antennas | none | one net, 279 against 200 (r16) | |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 8 bank `A_DIN` pins over 0.595 ns, worst 0.722 ns; capacitance and fanout met (r16) | |
-| clock pin slew | 150 ps at the typical corner | met (r15, r16) | |
+| antennas | none | one net, 279 against 200 (r16); none in r17 | none (r16-r120) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 8 bank `A_DIN` pins over 0.595 ns, worst 0.722 ns; capacitance and fanout met (r16) | 4 bank `A_DIN` pins over, worst 0.750 ns (r16-r120) |
+| clock pin slew | 150 ps at the typical corner | met (r15, r16) | met (r16-r120) |
 | scan | eight chains flushed at 25 MHz | all eight pass on the final netlist (r14) | |
 | coverage, mutants | sign-off's bars | 99.75% lines, 98.97% branches; mutants 29 of 30, control 20 of 20 | the same bench |
 | CI | about 20 minutes | 16 minutes, 10 passed (6d4794d) | |
@@ -124,10 +126,15 @@ well, which must fail it.
   with 0.12 ns of hold margin; the electrical sizing has no margin yet.
 - One antenna net in each of r15 and r16 survives six rounds of diodes
   (r16: a scan hop, 279 against 200).
-- The 120 MHz revision: round 1 (sizing by stage effort and on the
-  extraction, electrical sizing, repair on global routes) is written and
-  being built on r16's base; there is no sign-off run of the revision, no
-  frozen check on it and no release.
+- The 120 MHz revision: round 1 on r16's base leaves setup at -0.014 ns
+  (1 endpoint), hold at -0.014 ns (fast), 4 write data slews and one clock
+  buffer moved 9 um by the antenna repair after its route (the tree's cells
+  must stay locked through it; not run). The frozen check, the clock report
+  of the revision and a release were not run.
+- r17 (the eco stage with 0.12 ns of hold margin) met hold but for one
+  endpoint at -0.002 ns and missed setup by 0.026 ns on one endpoint, with 6
+  write data slews and no antenna net: with the same repair, r16 and r17
+  land on opposite sides of zero.
 - The clock tree's spread is 0.675 ns at the slow corner (r16), larger
   than r13's 0.567 ns, for 0.7 ns less insertion; the trunk from the west
   pin and leaf clusters per unit that the plan describes were not built.
