@@ -34,12 +34,20 @@ Sign-off
                        hold/func/fast_1p32V_m40C: -0.01373 ns, desc_queue.output_data[19]_reg/Q to group_lookup.rows[0].table_low.macro/A_ADDR[2]; 2 of 14211 endpoints miss
                        hold/shift/fast_1p32V_m40C: -0.001847 ns, 1 of 13219 endpoints miss
     FAIL  frozen       clock_tree: 1 changes: clkbuf_0_lanes[3].walker.g_context[1].slot_clk ... at 1887.36 1039.5 R0, is ... at 1878.24 1039.5 R0
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF FAIL mre-r120 (not signed off): 26 passed; failed: frozen, slack, electrical
+
+Sign-off's frozen figures give 61 cells added, none removed, 234 resized
+and 200 moved, so the budget goal reads 1.03% of 47,968 against 4%; the
+moved cells are the round's new and resized cells that legalization shifted
+and the one clock buffer. Power at 8.33 ns is 96.0 mW (92.6 mW for the base
+at 8.70 ns).
 
 The setup, hold and slew misses have the base's cause: routed again in
 whole, every repair moves. The frozen miss is a clock buffer that moved by
 9.12 um while the round's cells were locked; the antenna repair after the
 reroute places its diodes with cells unlocked, so the clock tree's cells
-must stay locked through it. Neither fix was run. The budget used is far
-inside 4%; sign-off's own figure (``eco_cells_pct``) is in the run's
-report. The DRC and LVS results of this run were not read before this
-record was written.
+must stay locked through it. Neither fix was run. The frozen check of
+the macros and the grid (``make check_frozen``) was not run.

@@ -21,7 +21,8 @@ endpoints at the fast corner; one antenna net remains. All three misses come
 from the eco stage routing the whole block again after its repair (see
 Open), and stand in signoff/pending with their figures. The 120 MHz
 revision's round 1 on r16's base (run r16-r120) took setup at 8.33 ns from
--0.283 to -0.014 ns on one endpoint with 295 cells changed, and misses hold
+-0.283 to -0.014 ns on one endpoint, within 1.03% of the instance budget's
+4%, with DRC and LVS clean, and misses hold
 by 0.014 ns, four write data slews and one frozen clock buffer that the
 antenna repair moved; it is not signed off either.
 
@@ -41,14 +42,14 @@ Timing is at the slow corner with 5% derates unless stated.
 | setup, shift and capture | 40 ns | met (sign-off) | met (r16-r120) |
 | hold, every mode, slow, typical and fast | met | fast corner -0.020 ns on 3 endpoints in func and capture (r16); met everywhere in r15 | fast corner -0.014 ns on 2 endpoints, -0.002 ns in shift (r16-r120) |
 | cfg_clk | 20 ns | met (sign-off) | met (r16-r120) |
-| ECO instance budget | 4% of the base's functional instances | | round 1 changed 295 cells, 0.6% of 47,968 (r15's count); sign-off's figure in its report |
+| ECO instance budget | 4% of the base's functional instances | | 1.03% (61 added, 234 resized, 200 moved, of 47,968), within 4% (r16-r120, sign-off) |
 | throughput, workload conditions | 4.0 copies per cycle | 4.467 at LANES = 5 (bench) | the same RTL |
 | first copy after acceptance | 13 cycles | E8, E12 with an emptied head entry (bench) | the same RTL |
 | successor request | 5 cycles | 4 cycles (bench) | the same RTL |
 | cells | about 30,000 | 41,601 at synthesis, 33,828 without buffers (LANES = 5); 47,968 functional instances routed (r15) | |
 | outline | rectangle 1.6:1, 50% starting utilization; die at most 5,300,000 um2 | core 2880.00 x 1803.06 um (0.499); die 2900.16 x 1825.74 um, 5,294,938 um2 | the same |
-| static IR drop | 3% per rail | 0.09% on each rail (r12 to r16) | |
-| DRC, LVS | clean | both clean (r15, r16) | |
+| static IR drop | 3% per rail | 0.09% on each rail (r12 to r16) | passes (r16-r120) |
+| DRC, LVS | clean | both clean (r15, r16) | both clean (r16-r120) |
 | antennas | none | one net, 279 against 200 (r16); none in r17 | none (r16-r120) |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 8 bank `A_DIN` pins over 0.595 ns, worst 0.722 ns; capacitance and fanout met (r16) | 4 bank `A_DIN` pins over, worst 0.750 ns (r16-r120) |
 | clock pin slew | 150 ps at the typical corner | met (r15, r16) | met (r16-r120) |
