@@ -13,16 +13,8 @@ and the views then run on the last round's database at 8.33 ns
 Instance budget
 ---------------
 
-Cells added, removed, resized or moved over all rounds stay within 4% of
-the base's standard-cell instances. The denominator counts the instances
-whose master has an output or at least two inputs: logic, buffers, clock
-buffers, clock gates, flip-flops and tie cells. Fill, antenna diodes and the
-14 macros carry no function and are left out, as sign-off's frozen figures
-leave them out. ``make base_cells`` counts them on the base's routed
-database: 47,968 on r15's, so the rounds may change at most 1,918.
-``signoff/mre_r120.toml`` computes the share from sign-off's
-``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``,
-and a cell that is both resized and moved counts twice.
+The budget and the instances that it counts are stated in doc/plan.rst
+(120 MHz revision).
 
 Rounds
 ------
@@ -59,3 +51,10 @@ Moving cells on critical nets, which "A Network Flow Approach to Timing
 Driven Incremental Placement for ASICs" (Dutt et al.) describes under "TD
 Analytical Global Placement (TAN)", and buffering long wires were kept for
 a later round, to be chosen from round 1's sign-off report.
+
+Round 1 on r16's base (run r16-r120) took setup at 8.33 ns from -0.283 ns to
+-0.014 ns on one endpoint, with 61 cells added, 234 resized and 200 moved
+(1.03% against 4%). The route after the round left hold at -0.014 ns, four
+write data pins over their slew limit and one clock buffer moved by the
+antenna repair, so a second round would size on the routed extraction and
+keep the tree's cells locked through the antenna repair; it was not written.

@@ -495,3 +495,18 @@ slews on the channels' long nets short of the extracted ones (a bank's
 route stage repairs them with a 20% slew and 15% capacitance margin and
 setup with 0.1 ns, and the eco stage repairs what is left on the extracted
 database.
+
+120 MHz revision
+----------------
+
+The 120 MHz revision is made by ECO rounds on the base's routed database
+(doc/eco.rst). Cells added, removed, resized or moved over all rounds stay
+within 4% of the base's standard-cell instances. The denominator counts the
+instances whose master has an output or at least two inputs: logic,
+buffers, clock buffers, clock gates, flip-flops and tie cells. Fill, antenna
+diodes and the 14 macros carry no function and are left out, as sign-off's
+frozen figures leave them out. ``make base_cells`` counts them on the base's
+routed database: 47,968 on r15's, so the rounds may change at most 1,918.
+``signoff/mre_r120.toml`` computes the share from sign-off's
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``;
+a cell that is both resized and moved counts twice.
