@@ -38,5 +38,10 @@ The way out is a route of only the changed nets after the repair, which
 stopped on DRT-1231 in r12 and r13, or a second pass of sizing on the
 extraction after the reroute, which changes no wire. Neither was run.
 
-The DRC and LVS results of this run were not read before this record was
-written.
+DRC and LVS were clean. The run ended::
+
+    SIGNOFF FAIL mre (not signed off): 25 passed; failed: antenna, slack, electrical
+
+where the antenna check failed only on r16's pending row, under which
+nothing failed. The README keeps r16 as its base run, whose figures are in
+runs/signoff.csv.

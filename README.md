@@ -55,7 +55,7 @@ Timing is at the slow corner with 5% derates unless stated.
 | clock pin slew | 150 ps at the typical corner | met (r15, r16) | met (r16-r120) |
 | scan | eight chains flushed at 25 MHz | all eight pass on the final netlist (r14) | |
 | coverage, mutants | sign-off's bars | 99.75% lines, 98.97% branches; mutants 29 of 30, control 20 of 20 | the same bench |
-| CI | about 20 minutes | 16 minutes, 10 passed (6d4794d) | |
+| CI | about 20 minutes | 15 minutes, 10 passed, 0 failed (f4c569a, fresh clone) | |
 
 
 ## Use
