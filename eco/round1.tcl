@@ -23,25 +23,18 @@ foreach {layer adjustment} $layer_adjustments {
 set ::env(SPEF_STAGE) 6_base
 exec openroad -no_init -exit $scripts_dir/route_spef.tcl >@ stdout 2>@ stderr
 
-# As in the base's eco stage, the block is routed globally afresh and sized
-# on its extraction, and slew, capacitance and hold are repaired on the
-# global routes.
+# As in the base's eco stage, the round is judged on the extraction, and
+# the base's global routes are kept for every net that the round leaves
+# alone.
+source $eco_dir/placement.tcl
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -congestion_iterations $congestion_iterations -allow_congestion
+set before [record_masters $block]
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_base_$corner.spef
 }
 report_corners "base at 8.33 ns, extracted"
+remove_fillers
+global_route -start_incremental
 
 # STAGE EFFORT
 # Gates on the failing paths that drive far more than their size are sized
@@ -57,42 +50,20 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup"
 report_corners "after sizing on the extraction"
 
 # ELECTRICAL
-# Drivers over a slew or capacitance limit are sized up on the extraction,
-# as in the base's eco stage.
+# Drivers over a slew or capacitance limit, and of macro inputs over the
+# eco stage's target, are sized up on the extraction.
 source $eco_dir/electrical.tcl
-puts "round1: [upsize_electrical 3] drivers sized up for slew or capacitance"
+puts "round1: [upsize_electrical 3 $macro_slew_target] drivers sized up for slew or capacitance"
 
-# REPAIR ON GLOBAL ROUTES
-# Slew, capacitance and hold are repaired on the global routes, with the eco
-# stage's limits and margins. Setup is not: on r14's database the global
-# routes read -0.750 ns where the extraction read +0.210 ns, and repair to
-# that figure would spend the round's budget.
-estimate_parasitics -global_routing
-report_corners "at global route"
-set_max_transition $repair_max_transition [current_design]
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -hold -hold_margin $hold_margin
-report_corners "after repair at global route"
+# HOLD ON THE EXTRACTION
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $route_setup_margin
+report_corners "after repair on the extraction"
 
 # LEGALIZE
-# Only new and resized cells move; every other cell is locked meanwhile.
-set changed 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    incr changed
-  }
-}
-detailed_placement -max_displacement $max_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Only new and resized cells move; every other cell is locked meanwhile. The
+# changed nets are then routed globally again.
+set changed [legalize_changed $block $before $max_displacement]
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/6_round1_congestion.rpt
 check_placement -verbose
-puts "round1: $changed cells new or resized"
+puts "round1: [llength $changed] cells new or resized"
 write_db $build_dir/6_round1_placed.odb

@@ -184,12 +184,16 @@ set route_threads 8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-# The eco stage routes the block again after its repair, which moved r14's
-# worst slack by 0.24 ns, so setup is repaired with that much margin.
+# The eco stage sizes for setup on the route stage's extraction with this
+# margin. r14's full reroute after its repair moved the worst slack by 0.24
+# ns; the stage now keeps the route stage's guides, and the margin stays
+# until a run has measured the smaller change.
 set eco_setup_margin 0.25
-# Hold repaired to +0.050 ns at global route read -0.020 ns at the fast
-# corner once r16 was routed again, so hold keeps this much there.
-set eco_hold_margin 0.12
+# Hold is repaired on the extraction with the tree stage's margin.
+set eco_hold_margin 0.05
+# Macro inputs are held this far under their limit (0.5952 ns at the slow
+# corner for every SRAM input), for the change that routing again brings.
+set macro_slew_target 0.5
 # Clock pins over this slew at the slow corner go to a nearer leaf; sign-off
 # holds them to 150 ps at the typical corner, which was 188 ps here.
 set clock_sink_slew 0.17

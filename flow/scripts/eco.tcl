@@ -25,34 +25,23 @@ foreach {layer adjustment} $layer_adjustments {
 set ::env(SPEF_STAGE) 6_route
 exec openroad -no_init -exit $scripts_dir/route_spef.tcl >@ stdout 2>@ stderr
 
-# GLOBAL ROUTES AGAIN
-# An incremental detailed route, with only the changed nets' wires removed,
-# stopped on a pin of an unchanged cell in an unchanged row (DRT-1231 on
-# _43480_/Y in r12 and r13), while the same database routed from fresh
-# global routes did not. So every signal wire is removed and the block is
-# routed globally afresh; the repair's changes then follow those routes.
+# THE ROUTE STAGE'S GUIDES
+# The repair is judged on the extraction and the route stage's global routes
+# are kept: only nets whose cells changed or moved are routed globally
+# again. r14 to r17 routed the whole block globally afresh after the repair
+# and every repair then moved by up to 0.24 ns of setup and 0.13 ns of slew.
+source $scripts_dir/../../eco/placement.tcl
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -congestion_iterations $congestion_iterations -allow_congestion
-
-# SIZING ON THE EXTRACTION
-# Sizing keeps every net, so the extracted values stay true for it. Setup
-# keeps a margin for the change that routing the block again brings: r14's
-# repair reached +0.027 ns on the extraction and the rerouted block read
-# -0.213 ns.
+set before [record_masters $block]
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_route_$corner.spef
 }
 report_corners "routed, extracted"
+remove_fillers
+global_route -start_incremental
+
+# SIZING ON THE EXTRACTION
+# Sizing keeps every net, so the extracted values stay true for it.
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup"
 report_corners "after sizing on the extraction"
 
@@ -63,7 +52,7 @@ report_corners "after sizing on the extraction"
 # on the extraction.
 source $scripts_dir/../../eco/stage_effort.tcl
 source $scripts_dir/../../eco/electrical.tcl
-puts "eco: [upsize_electrical 3] drivers sized up for slew or capacitance"
+puts "eco: [upsize_electrical 3 $macro_slew_target] drivers sized up for slew or capacitance"
 
 # CLOCK SINKS
 # A flip-flop hung straight on an upper tree net far from its driver saw
@@ -88,7 +77,6 @@ proc clock_head {net} {
 }
 
 set moved_sinks 0
-global_route -start_incremental
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin slew_max] <= $clock_sink_slew} {
     continue
@@ -123,57 +111,45 @@ foreach pin [get_pins -hierarchical */CLK] {
     incr moved_sinks
   }
 }
-global_route -end_incremental -allow_congestion
 puts "eco: $moved_sinks clock sinks moved to a nearer leaf net"
 
-# REPAIR ON GLOBAL ROUTES
-# A buffer's new net has no extracted values, and r14's repair on the SPEF
-# alone made a size-1 buffer drive 320 fF to a bank's A_DIN (2.69 ns of
-# slew). So slew, capacitance, the rest of setup and hold are repaired on the
-# global routes, as in the route stage.
-estimate_parasitics -global_routing
-report_corners "at global route"
-set_max_transition $repair_max_transition [current_design]
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin
+# HOLD ON THE EXTRACTION
+# A hold buffer sits at its load, so its new net is short; the net ahead of
+# it keeps its extracted wire.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $route_setup_margin
-report_corners "after repair at global route"
+report_corners "after repair on the extraction"
 
 # Only new and resized cells are legalized. The rest are locked, so that no
 # cell moves that the repair did not touch.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-global_route -start_incremental
-detailed_placement -max_displacement $max_displacement
+set changed [legalize_changed $block $before $max_displacement]
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/6_eco_congestion.rpt
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 puts "eco: [llength $changed] cells new or resized"
 
-# ANTENNAS, FILL AND DETAILED ROUTE
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin \
-  -allow_congestion
+# DETAILED ROUTE ON THE KEPT GUIDES
+# An incremental detailed route, with only the changed nets' wires removed,
+# stopped on a pin of an unchanged cell (DRT-1231 on _43480_/Y in r12 and
+# r13). Every signal wire is removed and the block is routed again on the
+# guides, which the incremental global route has updated for the changed
+# nets only.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 set drc_report $build_dir/6_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
-# Routed again in whole, r15 left one antenna net after three rounds (43,
-# 6, 1 and 1 nets), so this stage takes up to six.
+# The route stage's diodes stay. A rerouted net that breaks the antenna rule
+# gets a diode after detailed routing, up to six rounds. Every placed cell is
+# locked meanwhile, so that a diode's legalization moves no other cell.
 set antenna_rounds 6
+set held [lock_placed_cells $block]
 source $scripts_dir/antenna_rounds.tcl
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Extraction drops the router's patches, so the database is written first.
 write_db $build_dir/6_eco.odb

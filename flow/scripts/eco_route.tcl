@@ -6,9 +6,10 @@ set output $::env(ROUTE_OUTPUT)
 set_thread_count $route_threads
 
 # ROUTE AN ECO ROUND
-# The round's cells are placed and legal. Every signal wire is drawn again
-# from fresh global routes, since an incremental detailed route stopped on
-# an unchanged cell's pin (DRT-1231) in the base's eco stage.
+# The round's cells are placed and legal, and its changed nets have new
+# global routes; every other net keeps the base's. Every signal wire is drawn
+# again on those guides, since an incremental detailed route stopped on an
+# unchanged cell's pin (DRT-1231) in the base's eco stage.
 read_db $build_dir/$input.odb
 source $scripts_dir/corners.tcl
 set ::clock_tree_built 1
@@ -26,20 +27,22 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -congestion_iterations $congestion_iterations -allow_congestion \
-  -congestion_report_file $build_dir/${output}_congestion.rpt -verbose
-
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin \
-  -allow_congestion
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 set drc_report $build_dir/${output}_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
-# Routed again in whole, the base needed a fourth antenna round (r15: 43, 6,
-# 1 and 1 nets after three), so a round's route takes up to six.
+# The base's diodes stay. A rerouted net that breaks the antenna rule gets a
+# diode after detailed routing, up to six rounds, with every other cell
+# locked: in round 1 on r16 a diode's legalization moved a clock buffer by
+# 9.12 um, which the frozen clock tree does not allow.
+source $scripts_dir/../../eco/placement.tcl
 set antenna_rounds 6
+set held [lock_placed_cells $block]
 source $scripts_dir/antenna_rounds.tcl
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Extraction drops the router's patches, so the database is written first.
 write_db $build_dir/$output.odb
