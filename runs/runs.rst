@@ -170,3 +170,12 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 0
      - 0 router violations
      - 295 cells changed, 0.6% of the base's
+   * - r18-eco-guides
+     - e459ca1 eco (r17's layout to the route)
+     - GDS and a full sign-off run
+     - +0.064 (8.70, sign-off)
+     - 0
+     - +0.014 (fast, sign-off)
+     - 0
+     - 0 router violations
+     - 0.871
