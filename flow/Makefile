@@ -152,8 +152,12 @@ R120_BUILD := $(ROOT)/$(R120_DIR)
 R120_PERIOD := 8.33
 R120_ENV := BUILD_DIR=$(R120_DIR) CORE_CLOCK_PERIOD=$(R120_PERIOD)
 
-round1_inputs := $(ROOT)/eco/round1.tcl $(ROOT)/eco/stage_effort.tcl $(ROOT)/eco/electrical.tcl $(ROOT)/eco/placement.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES) $(R120_BUILD)/6_base.odb
-round1_route_inputs := $(ROOT)/$(SCRIPTS)/eco_route.tcl $(ROOT)/eco/placement.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(SETTINGS) $(SDC_FILES) $(R120_BUILD)/6_round1_placed.odb
+round_inputs := $(ROOT)/eco/round_open.tcl $(ROOT)/eco/round_close.tcl $(ROOT)/eco/electrical.tcl $(ROOT)/eco/placement.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES)
+round_route_inputs := $(ROOT)/$(SCRIPTS)/eco_route.tcl $(ROOT)/$(SCRIPTS)/eco_detail_route.tcl $(ROOT)/eco/placement.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(SETTINGS) $(SDC_FILES)
+round1_inputs := $(ROOT)/eco/round1.tcl $(ROOT)/eco/stage_effort.tcl $(round_inputs) $(R120_BUILD)/6_base.odb
+round1_route_inputs := $(round_route_inputs) $(R120_BUILD)/6_round1_placed.odb
+round2_inputs := $(ROOT)/eco/round2.tcl $(round_inputs) $(R120_BUILD)/6_round1.odb
+round2_route_inputs := $(round_route_inputs) $(R120_BUILD)/6_round2_placed.odb
 r120_finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SETTINGS) $(SDC_FILES) $(R120_BUILD)/6_eco.odb
 
 $(R120_BUILD)/%.hash: FORCE
@@ -163,6 +167,8 @@ $(R120_BUILD)/%.hash: FORCE
 
 $(R120_BUILD)/round1.hash: $(R120_BUILD)/6_base.odb
 $(R120_BUILD)/round1_route.hash: $(R120_BUILD)/6_round1_placed.odb
+$(R120_BUILD)/round2.hash: $(R120_BUILD)/6_round1.odb
+$(R120_BUILD)/round2_route.hash: $(R120_BUILD)/6_round2_placed.odb
 $(R120_BUILD)/r120_finish.hash: $(R120_BUILD)/6_eco.odb
 
 # The base's routed database and its synthesized netlist, against which the
@@ -172,15 +178,17 @@ $(R120_BUILD)/6_base.odb: $(BUILD)/6_final.odb $(BUILD)/1_synth.v
 	cp $(BUILD)/1_synth.v $(R120_BUILD)/1_synth.v
 	cp $< $@
 
-$(R120_BUILD)/6_round1_placed.odb: $(R120_BUILD)/round1.hash
-	cd $(ROOT) && $(R120_ENV) $(OPENROAD) eco/round1.tcl 2>&1 | tee $(R120_BUILD)/round1.log
+# Each round places its changes, and the route after it draws the nets
+# that it changed.
+$(R120_BUILD)/6_round%_placed.odb: $(R120_BUILD)/round%.hash
+	cd $(ROOT) && $(R120_ENV) $(OPENROAD) eco/round$*.tcl 2>&1 | tee $(R120_BUILD)/round$*.log
 
-$(R120_BUILD)/6_round1.odb: $(R120_BUILD)/round1_route.hash
-	cd $(ROOT) && $(R120_ENV) ROUTE_INPUT=6_round1_placed ROUTE_OUTPUT=6_round1 \
-	  $(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(R120_BUILD)/round1_route.log
+$(R120_BUILD)/6_round%.odb: $(R120_BUILD)/round%_route.hash
+	cd $(ROOT) && $(R120_ENV) ROUTE_INPUT=6_round$*_placed ROUTE_OUTPUT=6_round$* \
+	  $(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(R120_BUILD)/round$*_route.log
 
 # The last round's database.
-$(R120_BUILD)/6_eco.odb: $(R120_BUILD)/6_round1.odb
+$(R120_BUILD)/6_eco.odb: $(R120_BUILD)/6_round2.odb
 	cp $< $@
 
 $(R120_BUILD)/6_final.odb: $(R120_BUILD)/r120_finish.hash
