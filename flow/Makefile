@@ -160,6 +160,8 @@ round2_inputs := $(ROOT)/eco/round2.tcl $(round_inputs) $(R120_BUILD)/6_round1.o
 round2_route_inputs := $(round_route_inputs) $(R120_BUILD)/6_round2_placed.odb
 round3_inputs := $(ROOT)/eco/round3.tcl $(ROOT)/eco/stage_effort.tcl $(round_inputs) $(R120_BUILD)/6_round2.odb
 round3_route_inputs := $(round_route_inputs) $(R120_BUILD)/6_round3_placed.odb
+round4_inputs := $(ROOT)/eco/round4.tcl $(ROOT)/eco/stage_effort.tcl $(round_inputs) $(R120_BUILD)/6_round3.odb
+round4_route_inputs := $(round_route_inputs) $(R120_BUILD)/6_round4_placed.odb
 r120_finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SETTINGS) $(SDC_FILES) $(R120_BUILD)/6_eco.odb
 
 $(R120_BUILD)/%.hash: FORCE
@@ -173,6 +175,8 @@ $(R120_BUILD)/round2.hash: $(R120_BUILD)/6_round1.odb
 $(R120_BUILD)/round2_route.hash: $(R120_BUILD)/6_round2_placed.odb
 $(R120_BUILD)/round3.hash: $(R120_BUILD)/6_round2.odb
 $(R120_BUILD)/round3_route.hash: $(R120_BUILD)/6_round3_placed.odb
+$(R120_BUILD)/round4.hash: $(R120_BUILD)/6_round3.odb
+$(R120_BUILD)/round4_route.hash: $(R120_BUILD)/6_round4_placed.odb
 $(R120_BUILD)/r120_finish.hash: $(R120_BUILD)/6_eco.odb
 
 # The base's routed database and its synthesized netlist, against which the
@@ -192,7 +196,7 @@ $(R120_BUILD)/6_round%.odb: $(R120_BUILD)/round%_route.hash
 	  $(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(R120_BUILD)/round$*_route.log
 
 # The last round's database.
-$(R120_BUILD)/6_eco.odb: $(R120_BUILD)/6_round3.odb
+$(R120_BUILD)/6_eco.odb: $(R120_BUILD)/6_round4.odb
 	cp $< $@
 
 $(R120_BUILD)/6_final.odb: $(R120_BUILD)/r120_finish.hash
