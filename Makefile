@@ -1,8 +1,8 @@
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report
+.PHONY: synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report scan_sim_r120
 
-synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report:
+synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report scan_sim_r120:
 	$(FLOW) $@
 
 # LANDING CHECKS
@@ -26,4 +26,5 @@ signoff: finish views r120
 	tests/latency/run.sh build/signoff/latency || status=1; \
 	$(FLOW) check_floorplan check_floorplan_case || status=1; \
 	$(FLOW) scan_sim scan_sim_case SCAN_STAGE=6_final || status=1; \
+	$(FLOW) scan_sim_r120 || status=1; \
 	exit $$status

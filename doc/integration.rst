@@ -105,26 +105,25 @@ clock pin at the block's edge.
      - 120 MHz grade, 8.33 ns
    * - ``core_clk`` at the register clock pins, min / mean / max (ns)
      - slow
-     - 1.785 / 2.125 / 2.460
-     - not built yet
+     - 1.830 / 2.184 / 2.548
+     - 1.832 / 2.185 / 2.548
    * - ``core_clk`` at the register clock pins, min / mean / max (ns)
      - fast
-     - 0.698 / 0.824 / 0.961
-     - not built yet
+     - 0.718 / 0.853 / 0.995
+     - 0.719 / 0.853 / 0.995
    * - ``qm_`` port registers against the ``core_clk`` mean, min / max (ns)
      - slow; fast
-     - -0.179 / -0.081; -0.065 / -0.036
-     - not built yet
+     - -0.190 / -0.114; -0.069 / -0.041
+     - -0.189 / -0.113; -0.069 / -0.040
    * - ``cfg_clk`` at the register clock pins, min / mean / max (ns)
      - slow; fast
-     - 0.906 / 0.935 / 1.024; 0.349 / 0.359 / 0.401
-     - not built yet
+     - 0.902 / 0.934 / 1.000; 0.353 / 0.365 / 0.395
+     - 0.902 / 0.934 / 1.000; 0.353 / 0.365 / 0.395
 
-The base's figures are r16's, from ``make clock_report``
-(``flow/scripts/report_clock.tcl`` on the final database and each corner's
-SPEF). The revision keeps the base's tree, so its arrivals can differ only by
-its wires and the loads of resized cells; they are to be read from its own
-final database when it is built.
+The figures are r19's, from ``make clock_report``
+(``flow/scripts/report_clock.tcl`` on each revision's final database and
+each corner's SPEF). The revision keeps the base's tree, so its arrivals
+differ only by its wires and the loads of resized cells, by 2 ps at most.
 
 SRAM placement
 --------------

@@ -17,6 +17,7 @@ export SDC_FILE := $(MODE_SDC)
 # save_image starts the GUI, which needs no display this way.
 export QT_QPA_PLATFORM := offscreen
 
+.PHONY: scan_sim_r120
 .PHONY: all synth floorplan pdn place cts route eco finish power_sources views timing_place check_floorplan check_floorplan_case clean picture scan_sim scan_sim_case check_frozen check_frozen_case base_cells integration_tables FORCE
 all: place check_floorplan
 
@@ -207,6 +208,14 @@ $(R120_BUILD)/mre_%.lib: $(R120_BUILD)/6_final.odb $(ROOT)/$(SCRIPTS)/corner_vie
 
 .PHONY: r120
 r120: $(R120_BUILD)/6_final.odb $(R120_BUILD)/mre_slow.lib $(R120_BUILD)/mre_fast.lib
+
+# The revision's chains, flushed on its final netlist against the base's
+# chain record: the rounds resize and add cells but stitch no chain.
+scan_sim_r120: $(R120_BUILD)/6_final.odb
+	mkdir -p $(R120_BUILD)/scan
+	cd $(ROOT) && SCAN_DESIGN=$< SCAN_CHAINS=$(BUILD)/scan_chains.txt SCAN_NETLIST=$(R120_BUILD)/scan/netlist.v \
+	  $(OPENROAD) tests/scan/netlist.tcl
+	cd $(ROOT) && tests/scan/run.sh $(R120_BUILD)/scan/netlist.v $(BUILD)/scan_chains.txt $(R120_BUILD)/scan
 
 # CLOCK REPORTS
 # Insertion, spread and port register arrivals of each revision's final

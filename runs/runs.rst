@@ -179,3 +179,12 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 0
      - 0 router violations
      - 0.871
+   * - r19-clean-chain
+     - 8af5967 (built from e5bab64 on, see the record)
+     - both revisions to GDS, ``make signoff``; SIGNOFF PASS for mre and mre-r120
+     - +0.064 (8.70, sign-off); +0.175 (8.33, revision, sign-off)
+     - 0 / 0
+     - +0.014 / +0.049 (fast, sign-off)
+     - 0
+     - 0 router violations, DRC clean
+     - 0.871 / 0.877

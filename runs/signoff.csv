@@ -18,17 +18,17 @@ mre,wire_length_um,4.82691e+06
 mre-r120,bench_copies_per_cycle,4.467
 mre-r120,bench_window_end_ns,200252
 mre-r120,bench_window_start_ns,187202
-mre-r120,cell_area_um2,878052
+mre-r120,cell_area_um2,877242
 mre-r120,core_area_um2,5.19281e+06
 mre-r120,die_area_um2,5.29494e+06
-mre-r120,eco_cells_pct,1.03194
-mre-r120,excepted_endpoints,28804
+mre-r120,eco_cells_pct,1.20182
+mre-r120,excepted_endpoints,28800
 mre-r120,exceptions,16
-mre-r120,hold_slack_ns,-0.01373
+mre-r120,hold_slack_ns,0.049019
 mre-r120,max_delays_ns,8
 mre-r120,period_ns,8.33
-mre-r120,power_mw,96.0461
-mre-r120,setup_slack_ns,-0.013809
+mre-r120,power_mw,96.1664
+mre-r120,setup_slack_ns,0.175238
 mre-r120,synth_cells,41601
-mre-r120,timed_endpoints,62001
-mre-r120,wire_length_um,4.82626e+06
+mre-r120,timed_endpoints,61999
+mre-r120,wire_length_um,4.82922e+06
