@@ -123,9 +123,10 @@ well, which must fail it.
   period by stage effort, and its route kept +0.175 ns. The base's eco stage still draws every
   wire again on the route stage's guides, which moved its worst setup path
   by 0.079 ns (r18, r19); it met sign-off with that.
-- Hold at the base's fast corner is met by 0.014 ns (r19), on the queue
-  macro's write data and scan hops; a chip-level hold budget at the block's
-  pins should not count on more.
+- Hold at the base's fast corner is met by 0.014 ns (r19); the worst
+  endpoints on the flow's extraction are a scan hop
+  (`lanes[2].walker.g_context[0].buffer[3]_reg/SCD`) and SRAM write data
+  pins at +0.04 ns.
 - The route's retry on DRT-1231 (the nets of the pins that the router names
   lose their wires and it runs again) was not exercised: no route of r18 or
   r19 stopped on it.
