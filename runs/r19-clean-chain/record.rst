@@ -142,4 +142,18 @@ Clock arrivals, base and revision (``make clock_report``, slow / fast)::
     core_clk  base 1.830 / 2.184 / 2.548 ns, 0.718 / 0.853 / 0.995 ns
               r120 1.832 / 2.185 / 2.548 ns, 0.719 / 0.853 / 0.995 ns
 
+Release runs
+------------
+
+On the same build at 8af5967, ``signoff run signoff/mre.toml --release -j 4
+--out build/release/mre`` and the same for ``signoff/mre_r120.toml``, side
+by side::
+
+    SIGNOFF PASS mre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mre-r120: 31 passed; not applicable: rebuilt, levels, faults
+
+Both runs' figures lay within 2% of runs/signoff.csv (``record``). Their DRC
+noted that the kit's extra rules were not run, as for any release of over
+10,000 cells.
+
 Layout: layout_r120.png (the revision's 6_final).

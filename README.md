@@ -19,7 +19,11 @@ at the three corners, with DRC, LVS and antennas clean, the revision within
 1.20% of its 4% instance budget, and every own check passing. The build's
 stages ran as the commits landed (the record lists which ran at which
 commit); at 8af5967 `make signoff` rebuilt nothing and ran both sign-offs
-and the own checks. `signoff run --release` on both: RELEASE_STATUS
+and the own checks. On the same build, `signoff run --release` passed for
+both configurations (`SIGNOFF PASS mre: 30 passed`, `SIGNOFF PASS
+mre-r120: 31 passed`, the record check included). Release 1.0 is tagged
+`release-1.0` on the commit that lands this README; its build inputs are
+8af5967's. `signoff run --release` on both: RELEASE_STATUS
 
 The block is one flat level, so the sign-off command's timing is the flat
 timing of the whole block; there is no partition to time across.
