@@ -23,7 +23,7 @@ and the own checks. On the same build, `signoff run --release` passed for
 both configurations (`SIGNOFF PASS mre: 30 passed`, `SIGNOFF PASS
 mre-r120: 31 passed`, the record check included). Release 1.0 is tagged
 `release-1.0` on the commit that lands this README; its build inputs are
-8af5967's. `signoff run --release` on both: RELEASE_STATUS
+8af5967's.
 
 The block is one flat level, so the sign-off command's timing is the flat
 timing of the whole block; there is no partition to time across.
