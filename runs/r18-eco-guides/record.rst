@@ -83,3 +83,17 @@ The rows were removed (bf5216a). The figures of this run went to
 runs/signoff.csv with this record.
 
 Layout: layout.png (6_final).
+
+Revision trials on this base
+----------------------------
+
+Round 1 of the revision (e459ca1's script) on this base judged setup at
+8.33 ns at +0.131 ns on the extraction (232 cells new or resized). Its
+route, which then drew every signal wire again on the kept guides, read
+-0.329 ns: ``group_lookup.row_entry[109]_reg/Q`` and the 975 um net14898
+behind it, both unchanged and with the same guides, took 0.072 to 0.133 pF
+and 0.165 to 0.231 pF. With only the changed cells' 423 nets unrouted and
+drawn again (5748023's route), the same round read -0.067 ns, with
+net14898 redrawn by the router at 0.284 pF, and no DRT-1231 stop. These
+trials chose the revision's route (doc/eco.rst); r19 repeated the second
+one exactly.
