@@ -11,20 +11,54 @@ ci:
 	tests/ci.sh
 
 # SIGN-OFF
-# Both revisions from a clean checkout to GDS and their views, the base
-# first, then the sign-off command on each and the project's own checks. It
-# takes hours.
-.PHONY: signoff
-signoff: finish views r120
-	status=0; \
-	signoff run signoff/mre.toml -j 8 --record || status=1; \
-	signoff run signoff/mre_r120.toml -j 8 --record || status=1; \
-	$(FLOW) check_frozen check_frozen_case || status=1; \
-	$(FLOW) clock_report || status=1; \
+# Both revisions from a clean checkout to GDS and their views, then the
+# sign-off command on each and the project's own checks. Branches that do not
+# depend on each other run side by side: the base's sign-off and own checks
+# beside the 120 MHz rounds, each sign-off at four cores, and the flow's
+# stages keep their pinned thread counts. Every step runs to its end (-k), and
+# the target fails when any step failed. Each step writes its start and end
+# times to build/steps.log. It takes hours.
+SIGNOFF_STEPS := signoff_mre signoff_mre_r120 checks_base checks_r120
+STEP_LOG := build/steps.log
+step_start = echo "$(1) start $$(date -u +%FT%TZ)" >> $(STEP_LOG)
+step_end = echo "$(1) end $$(date -u +%FT%TZ) status $$status" >> $(STEP_LOG); exit $$status
+
+.PHONY: signoff base_build r120_build $(SIGNOFF_STEPS)
+signoff:
+	mkdir -p build
+	echo "signoff start $$(date -u +%FT%TZ) commit $$(git rev-parse --short HEAD 2>/dev/null)" >> $(STEP_LOG)
+	status=0; $(MAKE) -k -j 4 $(SIGNOFF_STEPS) || status=1; \
+	$(call step_end,signoff)
+
+base_build:
+	$(call step_start,base_build); status=0; $(FLOW) finish views || status=1; $(call step_end,base_build)
+
+r120_build: base_build
+	$(call step_start,r120_build); status=0; $(FLOW) r120 || status=1; $(call step_end,r120_build)
+
+signoff_mre: base_build
+	$(call step_start,signoff_mre); status=0; \
+	signoff run signoff/mre.toml -j 4 --record || status=1; \
+	$(call step_end,signoff_mre)
+
+signoff_mre_r120: r120_build
+	$(call step_start,signoff_mre_r120); status=0; \
+	signoff run signoff/mre_r120.toml -j 4 --record || status=1; \
+	$(call step_end,signoff_mre_r120)
+
+# The base's own checks; the four-state and latency benches read the RTL.
+checks_base: base_build
+	$(call step_start,checks_base); status=0; \
 	tests/size/run.sh build/mre/synth_cells.txt || status=1; \
 	tests/xcheck/run.sh build/signoff/xcheck || status=1; \
 	tests/latency/run.sh build/signoff/latency || status=1; \
 	$(FLOW) check_floorplan check_floorplan_case || status=1; \
 	$(FLOW) scan_sim scan_sim_case SCAN_STAGE=6_final || status=1; \
+	$(call step_end,checks_base)
+
+checks_r120: r120_build
+	$(call step_start,checks_r120); status=0; \
+	$(FLOW) check_frozen check_frozen_case || status=1; \
+	$(FLOW) clock_report || status=1; \
 	$(FLOW) scan_sim_r120 || status=1; \
-	exit $$status
+	$(call step_end,checks_r120)
