@@ -1,8 +1,8 @@
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report scan_sim_r120
+.PHONY: synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case scan_mixed_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report scan_sim_r120
 
-synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report scan_sim_r120:
+synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case scan_mixed_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report scan_sim_r120:
 	$(FLOW) $@
 
 # LANDING CHECKS
@@ -53,7 +53,7 @@ checks_base: base_build
 	tests/xcheck/run.sh build/signoff/xcheck || status=1; \
 	tests/latency/run.sh build/signoff/latency || status=1; \
 	$(FLOW) check_floorplan check_floorplan_case || status=1; \
-	$(FLOW) scan_sim scan_sim_case SCAN_STAGE=6_final || status=1; \
+	$(FLOW) scan_sim scan_sim_case scan_mixed_case SCAN_STAGE=6_final || status=1; \
 	$(call step_end,checks_base)
 
 checks_r120: r120_build

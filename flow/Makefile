@@ -18,7 +18,7 @@ export SDC_FILE := $(MODE_SDC)
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: scan_sim_r120
-.PHONY: all synth floorplan pdn place cts route eco finish power_sources views timing_place check_floorplan check_floorplan_case clean picture scan_sim scan_sim_case check_frozen check_frozen_case base_cells integration_tables FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish power_sources views timing_place check_floorplan check_floorplan_case clean picture scan_sim scan_sim_case scan_mixed_case check_frozen check_frozen_case base_cells integration_tables FORCE
 all: place check_floorplan
 
 # STAGE INPUTS
@@ -138,6 +138,16 @@ scan_sim_case: $(BUILD)/$(SCAN_STAGE).odb
 	cd $(ROOT) && ! tests/scan/run.sh $(BUILD)/scan_case/swapped.v $(BUILD)/scan_chains.txt $(BUILD)/scan_case \
 	  > $(BUILD)/scan_case.log 2>&1 && grep -q "SCAN FAIL chain 2 " $(BUILD)/scan_case.log
 
+# A cfg_clk flop stitched into core_clk chain 0; the netlist check must fail
+# on that flop and on nothing else.
+scan_mixed_case: $(BUILD)/$(SCAN_STAGE).odb
+	mkdir -p $(BUILD)/scan_mixed
+	cd $(ROOT) && SCAN_DESIGN=$< SCAN_CHAINS=$(BUILD)/scan_chains.txt BAD_DESIGN=$(BUILD)/scan_mixed/mixed.odb \
+	  BAD_CHAINS=$(BUILD)/scan_mixed/scan_chains.txt $(OPENROAD) tests/cases/scan_mixed_clocks/edit.tcl
+	cd $(ROOT) && ! SCAN_DESIGN=$(BUILD)/scan_mixed/mixed.odb SCAN_CHAINS=$(BUILD)/scan_mixed/scan_chains.txt \
+	  SCAN_NETLIST=$(BUILD)/scan_mixed/netlist.v $(OPENROAD) tests/scan/netlist.tcl > $(BUILD)/scan_mixed.log 2>&1 && \
+	  grep -q "scan netlist: 1 problems: chain 0 mixes clocks: [^ ]* on cfg_clk$$" $(BUILD)/scan_mixed.log
+
 # POWER SOURCES
 # Writes sign-off's feed points for signoff/mre.toml from the power grid.
 power_sources: $(BUILD)/3_pdn.odb
@@ -254,3 +264,107 @@ integration_tables: $(BUILD)/4_place.odb
 	cd $(ROOT) && TABLES_DESIGN=$< TABLES_FILE=$(BUILD)/integration_tables.rst \
 	  $(OPENROAD) $(SCRIPTS)/integration_tables.tcl
 	cat $(BUILD)/integration_tables.rst
+
+# RELEASE 1.1: PORT MASK
+# The patch in eco/mask/ holds release 1.1's RTL, model, testbench and
+# specification. It is applied to a copy of the tree in build/mask/tree,
+# whose synthesized netlist names the new registers and is the reference of
+# equivalence. Each revision's routed database then gets the mask by
+# functional ECO rounds, with the timing rounds' route machinery. Release
+# 1.0's files and databases are not touched.
+MASK_DIR := build/mask
+MASK_BUILD := $(ROOT)/$(MASK_DIR)
+MASK_TREE := $(MASK_DIR)/tree
+TREE_SOURCES := design.json flow/rtl.f doc/interface.rst $(wildcard rtl/*.sv tb/*.sv model/*.sv)
+
+mask_tree_inputs := $(ROOT)/eco/mask/mask.patch $(ROOT)/eco/mask/tree_design.py $(addprefix $(ROOT)/,$(TREE_SOURCES))
+
+# A stamp is rewritten only when the hash of the files that it lists changes.
+define hash_stamp
+	@mkdir -p $(dir $@)
+	@cat $(1) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+$(MASK_BUILD)/mask_tree.hash: FORCE
+	$(call hash_stamp,$(mask_tree_inputs))
+
+# The tree's RTL is listed by the shell, as it is made by the rule below.
+$(MASK_BUILD)/mask_synth.hash: $(MASK_BUILD)/design.json FORCE
+	$(call hash_stamp,$(ROOT)/$(SCRIPTS)/synth.tcl $(MASK_BUILD)/design.json $(MASK_BUILD)/tree/rtl/*.sv)
+
+$(MASK_BUILD)/design.json: $(MASK_BUILD)/mask_tree.hash
+	rm -rf $(MASK_BUILD)/tree
+	mkdir -p $(MASK_BUILD)/tree
+	cd $(ROOT) && cp --parents $(TREE_SOURCES) $(MASK_BUILD)/tree/
+	patch -p1 -d $(MASK_BUILD)/tree --no-backup-if-mismatch < $(ROOT)/eco/mask/mask.patch
+	cd $(ROOT) && python3 eco/mask/tree_design.py $(MASK_TREE) > $@.tmp && mv $@.tmp $@
+	sed 's|^|$(MASK_TREE)/|' $(MASK_BUILD)/tree/flow/rtl.f > $(MASK_BUILD)/rtl.f
+
+$(MASK_BUILD)/1_synth.v: $(MASK_BUILD)/mask_synth.hash
+	cd $(ROOT) && BUILD_DIR=$(MASK_DIR) RTL_LIST=$(MASK_DIR)/rtl.f $(YOSYS) -l $(MASK_BUILD)/1_synth.log -c $(SCRIPTS)/synth.tcl
+
+.PHONY: mask_tree mask_synth
+mask_tree: $(MASK_BUILD)/design.json
+mask_synth: $(MASK_BUILD)/1_synth.v
+
+# MASK ECO OF ONE REVISION
+
+# Round $(2) of revision $(1) sizes and repairs on round $(3)'s routed
+# extraction (eco/mask/repair.tcl).
+define mask_repair_round
+$$($(1)_BUILD)/mask$(2).hash: $$($(1)_BUILD)/6_mask$(3).odb FORCE
+	$$(call hash_stamp,$(ROOT)/eco/mask/repair.tcl $(ROOT)/eco/stage_effort.tcl $$(round_inputs) $$($(1)_BUILD)/6_mask$(3).odb)
+
+$$($(1)_BUILD)/6_mask$(2)_placed.odb: $$($(1)_BUILD)/mask$(2).hash
+	cd $(ROOT) && $$($(1)_ENV) ROUND_NAME=mask$(2) ROUND_INPUT=6_mask$(3) $(OPENROAD) eco/mask/repair.tcl 2>&1 | tee $$($(1)_BUILD)/mask$(2).log
+endef
+
+# Revision $(1) starts from the routed database $(2) at a period of $(3) ns
+# and ends with round $(4). Round 1 adds the mask to a copy of the start
+# (eco/mask/round1.tcl).
+define mask_revision
+$(1)_BUILD := $(ROOT)/build/$(1)
+$(1)_ENV := BUILD_DIR=build/$(1) CORE_CLOCK_PERIOD=$(3) MASK_NETLIST=$(MASK_DIR)/1_synth.v SCAN_RECORD=$(BUILD_DIR)/scan_chains.txt
+
+$$($(1)_BUILD)/6_base.odb: $(2)
+	mkdir -p $$($(1)_BUILD)
+	cp $$< $$@
+
+$$($(1)_BUILD)/mask1.hash: $$($(1)_BUILD)/6_base.odb $(MASK_BUILD)/1_synth.v FORCE
+	$$(call hash_stamp,$(ROOT)/eco/mask/round1.tcl $(ROOT)/eco/mask/edit.tcl $$(round_inputs) $(MASK_BUILD)/1_synth.v $(BUILD)/scan_chains.txt $$($(1)_BUILD)/6_base.odb)
+
+$$($(1)_BUILD)/6_mask1_placed.odb: $$($(1)_BUILD)/mask1.hash
+	cd $(ROOT) && $$($(1)_ENV) ROUND_NAME=mask1 ROUND_INPUT=6_base $(OPENROAD) eco/mask/round1.tcl 2>&1 | tee $$($(1)_BUILD)/mask1.log
+
+$$(foreach round,$$(wordlist 2,$(4),1 2 3 4 5 6),$$(eval $$(call mask_repair_round,$(1),$$(round),$$(shell expr $$(round) - 1))))
+
+$$($(1)_BUILD)/mask%_route.hash: $$($(1)_BUILD)/6_mask%_placed.odb FORCE
+	$$(call hash_stamp,$$(round_route_inputs) $$<)
+
+$$($(1)_BUILD)/6_mask%.odb: $$($(1)_BUILD)/mask%_route.hash
+	cd $(ROOT) && $$($(1)_ENV) ROUTE_INPUT=6_mask$$*_placed ROUTE_OUTPUT=6_mask$$* \
+	  $(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $$($(1)_BUILD)/mask$$*_route.log
+
+$$($(1)_BUILD)/6_eco.odb: $$($(1)_BUILD)/6_mask$(4).odb
+	cp $$< $$@
+
+$$($(1)_BUILD)/finish.hash: $$($(1)_BUILD)/6_eco.odb FORCE
+	$$(call hash_stamp,$(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SETTINGS) $(SDC_FILES) $$($(1)_BUILD)/6_eco.odb)
+
+$$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/finish.hash
+	cd $(ROOT) && $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/finish.tcl 2>&1 | tee $$($(1)_BUILD)/6_final.log
+
+$$($(1)_BUILD)/mre_%.lib: $$($(1)_BUILD)/6_final.odb $(ROOT)/$(SCRIPTS)/corner_views.tcl $(SETTINGS)
+	cd $(ROOT) && $$($(1)_ENV) VIEW_CORNER=$$* $(OPENROAD) $(SCRIPTS)/corner_views.tcl 2>&1 | tee $$($(1)_BUILD)/views_$$*.log
+
+# Each round's route stamp is kept, so that an unchanged round is not
+# routed again.
+.SECONDARY: $$(foreach round,$$(wordlist 1,$(4),1 2 3 4 5 6),$$($(1)_BUILD)/mask$$(round)_route.hash)
+
+.PHONY: $(1)
+$(1): $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/mre_slow.lib $$($(1)_BUILD)/mre_fast.lib
+endef
+
+$(eval $(call mask_revision,mre_mask,$(BUILD)/6_final.odb,8.70,2))
+$(eval $(call mask_revision,mre_r120_mask,$(R120_BUILD)/6_final.odb,8.33,2))
