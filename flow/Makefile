@@ -49,11 +49,12 @@ settings_end_eco := HAND-OFF VIEWS
 stage_settings = $(if $(filter synth,$(1)),true,$(if $(settings_end_$(1)),sed -n '/^\# $(settings_end_$(1))$$/q;p' $(SETTINGS),cat $(SETTINGS)))
 
 # The stamp is rewritten only when the hash differs, so an unchanged
-# input leaves the stage's output up to date.
+# input leaves the stage's output up to date. Each make writes its own
+# temporary file, so makes that run side by side do not race on a stamp.
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(BUILD)
-	@{ $(call stage_settings,$*); cat $($*_inputs); } | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@{ $(call stage_settings,$*); cat $($*_inputs); } | sha256sum > $@.$$$$.new; \
+	  cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@
 
 $(BUILD)/floorplan.hash: $(BUILD)/1_synth.v
 $(BUILD)/pdn.hash: $(BUILD)/2_floorplan.odb
@@ -177,8 +178,8 @@ r120_finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.t
 
 $(R120_BUILD)/%.hash: FORCE
 	@mkdir -p $(R120_BUILD)
-	@cat $($*_inputs) | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@cat $($*_inputs) | sha256sum > $@.$$$$.new; \
+	  cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@
 
 $(R120_BUILD)/round1.hash: $(R120_BUILD)/6_base.odb
 $(R120_BUILD)/round1_route.hash: $(R120_BUILD)/6_round1_placed.odb
@@ -282,8 +283,8 @@ mask_tree_inputs := $(ROOT)/eco/mask/mask.patch $(ROOT)/eco/mask/tree_design.py 
 # A stamp is rewritten only when the hash of the files that it lists changes.
 define hash_stamp
 	@mkdir -p $(dir $@)
-	@cat $(1) | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@cat $(1) | sha256sum > $@.$$$$.new; \
+	  cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@
 endef
 
 $(MASK_BUILD)/mask_tree.hash: FORCE
@@ -357,6 +358,24 @@ $$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/finish.hash
 
 $$($(1)_BUILD)/mre_%.lib: $$($(1)_BUILD)/6_final.odb $(ROOT)/$(SCRIPTS)/corner_views.tcl $(SETTINGS)
 	cd $(ROOT) && $$($(1)_ENV) VIEW_CORNER=$$* $(OPENROAD) $(SCRIPTS)/corner_views.tcl 2>&1 | tee $$($(1)_BUILD)/views_$$*.log
+
+# Chains against the revision's own record, macros and grid against the
+# base, and the clock at the mask's flops.
+.PHONY: scan_sim_$(1) check_frozen_$(1) clock_report_$(1)
+scan_sim_$(1): $$($(1)_BUILD)/6_final.odb
+	mkdir -p $$($(1)_BUILD)/scan
+	cd $(ROOT) && SCAN_DESIGN=$$< SCAN_CHAINS=$$($(1)_BUILD)/scan_chains.txt SCAN_NETLIST=$$($(1)_BUILD)/scan/netlist.v \
+	  $(OPENROAD) tests/scan/netlist.tcl
+	cd $(ROOT) && tests/scan/run.sh $$($(1)_BUILD)/scan/netlist.v $$($(1)_BUILD)/scan_chains.txt $$($(1)_BUILD)/scan
+
+check_frozen_$(1): $(BUILD)/6_final.odb $$($(1)_BUILD)/6_final.odb
+	cd $(ROOT) && BASE_DESIGN=$(BUILD)/6_final.odb CHECK_DESIGN=$$($(1)_BUILD)/6_final.odb \
+	  $(OPENROAD) $(SCRIPTS)/check_frozen.tcl
+
+clock_report_$(1): $$($(1)_BUILD)/6_final.odb
+	cd $(ROOT) && $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/clock_report.tcl > $$($(1)_BUILD)/clock_report.log 2>&1
+	cd $(ROOT) && $$($(1)_ENV) $(OPENROAD) eco/mask/clock_arrival.tcl > $$($(1)_BUILD)/clock_arrival.log 2>&1
+	cat $$($(1)_BUILD)/6_final_clock.rpt $$($(1)_BUILD)/mask_clock.rpt
 
 # Each round's route stamp is kept, so that an unchanged round is not
 # routed again.
