@@ -333,7 +333,7 @@ $$($(1)_BUILD)/6_base.odb: $(2)
 	cp $$< $$@
 
 $$($(1)_BUILD)/mask1.hash: $$($(1)_BUILD)/6_base.odb $(MASK_BUILD)/1_synth.v FORCE
-	$$(call hash_stamp,$(ROOT)/eco/mask/round1.tcl $(ROOT)/eco/mask/edit.tcl $$(round_inputs) $(MASK_BUILD)/1_synth.v $(BUILD)/scan_chains.txt $$($(1)_BUILD)/6_base.odb)
+	$$(call hash_stamp,$(ROOT)/eco/mask/round1.tcl $(ROOT)/eco/mask/edit.tcl $(ROOT)/eco/stage_effort.tcl $$(round_inputs) $(MASK_BUILD)/1_synth.v $(BUILD)/scan_chains.txt $$($(1)_BUILD)/6_base.odb)
 
 $$($(1)_BUILD)/6_mask1_placed.odb: $$($(1)_BUILD)/mask1.hash
 	cd $(ROOT) && $$($(1)_ENV) ROUND_NAME=mask1 ROUND_INPUT=6_base $(OPENROAD) eco/mask/round1.tcl 2>&1 | tee $$($(1)_BUILD)/mask1.log

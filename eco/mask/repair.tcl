@@ -12,6 +12,7 @@ set_thread_count $route_threads
 set round_name $::env(ROUND_NAME)
 set round_input $::env(ROUND_INPUT)
 source $eco_dir/round_open.tcl
+source $eco_dir/stage_effort.tcl
 
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup"
 report_corners "after sizing on the extraction"

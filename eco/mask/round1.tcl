@@ -12,6 +12,7 @@ source $eco_dir/round_open.tcl
 
 set mask_netlist $::env(MASK_NETLIST)
 set scan_record $::env(SCAN_RECORD)
+source $eco_dir/stage_effort.tcl
 source $eco_dir/mask/edit.tcl
 set placed [legalize_changed $block $before $max_displacement]
 puts "$round_name: [llength $placed] new cells legalized"
@@ -21,16 +22,19 @@ puts "$round_name: [llength $placed] new cells legalized"
 # get placement estimates, and every other net takes its extracted values
 # again from a copy of the input's SPEF without the edited nets.
 set edited_nets {}
+# The SPEF's names and the database's differ in their escapes, so both are
+# compared without them.
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set edited_nets [$net getName] 1
+      dict set edited_nets [string map {\\ ""} [$net getName]] [$net getName]
     }
   }
 }
 foreach iterm $mask_loads {
-  dict set edited_nets [[$iterm getNet] getName] 1
+  set net [$iterm getNet]
+  dict set edited_nets [string map {\\ ""} [$net getName]] [$net getName]
 }
 puts "$round_name: [dict size $edited_nets] nets edited"
 
@@ -40,7 +44,7 @@ proc spef_without {input output nets} {
   close $channel
   set names {}
   foreach {-> index name} [regexp -all -line -inline {^\*(\d+) (\S+)$} $text] {
-    dict set names $index $name
+    dict set names $index [string map {\\ ""} $name]
   }
   set kept [open $output w]
   set dropped 0
@@ -71,7 +75,7 @@ report_corners "after the edit, edited nets estimated"
 # BUFFERING OF THE EDITED NETS
 # Only the edited nets may be buffered; every other net keeps its wires.
 set_dont_touch [get_nets *]
-foreach name [dict keys $edited_nets] {
+foreach name [dict values $edited_nets] {
   set net [$block findNet $name]
   if {[$net getSigType] ne "CLOCK"} {
     unset_dont_touch [get_nets $name]
