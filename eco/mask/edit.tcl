@@ -317,22 +317,25 @@ for {set bit 0} {$bit < 10} {incr bit} {
   set address($bit) [pin_net [find_inst "held_addr\[$bit\]_reg"] Q]
 }
 
-set idle [gate sg13g2_nor2_1 [list A $acknowledge B $command_open]]
-set start [gate sg13g2_and2_1 [list A $request_sync B $idle]]
-set write_start [gate sg13g2_and2_1 [list A $start B $held_write]]
-set read_start [gate sg13g2_nor2b_1 [list A $held_write B_N $start]]
+# The decode drives selects of 20 and 32 loads across the central register,
+# so it is built of size-2 cells. A trial on the base's routed database lost
+# 0.039 ns on the read path with size-1 cells (a nor4_1 took 1.2 ns).
+set idle [gate sg13g2_nor2_2 [list A $acknowledge B $command_open]]
+set start [gate sg13g2_and2_2 [list A $request_sync B $idle]]
+set write_start [gate sg13g2_and2_2 [list A $start B $held_write]]
+set read_start [gate sg13g2_nor2b_2 [list A $held_write B_N $start]]
 
 # Word addresses 0x030 and 0x031 differ in bit 0 only.
-set high_zero [gate sg13g2_nor4_1 [list A $address(9) B $address(8) C $address(7) D $address(6)]]
-set low_zero [gate sg13g2_nor3_1 [list A $address(3) B $address(2) C $address(1)]]
-set middle [gate sg13g2_and2_1 [list A $address(5) B $address(4)]]
-set block_match [gate sg13g2_and3_1 [list A $high_zero B $low_zero C $middle]]
-set write_block [gate sg13g2_and2_1 [list A $write_start B $block_match]]
-set read_block [gate sg13g2_and2_1 [list A $read_start B $block_match]]
-set write_low [gate sg13g2_nor2b_1 [list A $address(0) B_N $write_block]]
-set write_high [gate sg13g2_and2_1 [list A $write_block B $address(0)]]
-set read_low [gate sg13g2_nor2b_1 [list A $address(0) B_N $read_block]]
-set read_high [gate sg13g2_and2_1 [list A $read_block B $address(0)]]
+set high_zero [gate sg13g2_nor4_2 [list A $address(9) B $address(8) C $address(7) D $address(6)]]
+set low_zero [gate sg13g2_nor3_2 [list A $address(3) B $address(2) C $address(1)]]
+set middle [gate sg13g2_and2_2 [list A $address(5) B $address(4)]]
+set block_match [gate sg13g2_and3_2 [list A $high_zero B $low_zero C $middle]]
+set write_block [gate sg13g2_and2_2 [list A $write_start B $block_match]]
+set read_block [gate sg13g2_and2_2 [list A $read_start B $block_match]]
+set write_low [gate sg13g2_nor2b_2 [list A $address(0) B_N $write_block]]
+set write_high [gate sg13g2_and2_2 [list A $write_block B $address(0)]]
+set read_low [gate sg13g2_nor2b_2 [list A $address(0) B_N $read_block]]
+set read_high [gate sg13g2_and2_2 [list A $read_block B $address(0)]]
 
 # CENTRAL REGISTER
 # SG13G2 has no enable flop, so each bit holds through a load multiplexer.
@@ -371,6 +374,7 @@ proc net_driver {net} {
 
 set cell_functions [read_functions [lindex $slow_libs 0]]
 set read_forced 0
+set keep_nets {}
 for {set bit 0} {$bit < 32} {incr bit} {
   set flop [find_inst "core_rdata\[$bit\]_reg"]
   set data_pin [$flop findITerm D]
@@ -380,6 +384,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
   } else {
     set keep [gate sg13g2_nand2_1 [list A $read_low B $disable($bit)]]
   }
+  lappend keep_nets $keep
   set driver [net_driver $old_data]
   set best {}
   set best_slack [pin_slack $data_pin]
@@ -510,8 +515,9 @@ puts "mask edit: mask applied at $side_count side inputs and $data_count bit inp
 # star model of "A Network Flow Approach to Timing Driven Incremental
 # Placement for ASICs" (Dutt et al., "WL and Pre-Route Delay Model"), with
 # the other new cells where the last pass put them. The net into a walker's
-# gate counts four times, as that section's critical nets are weighted more,
-# so the mask's gate sits at the gate that it feeds. Nets with more than 16
+# gate, and the read-back term into the read data's gate, count four times,
+# as that section's critical nets are weighted more, so each new gate sits at
+# the gate that it feeds. Nets with more than 16
 # pins (selects, the core reset) pull no cell. The legalizer then finds each
 # cell a free site, and only new cells move.
 proc pin_xy {iterm} {
@@ -530,6 +536,9 @@ proc pin_xy {iterm} {
 set weighted {}
 foreach load $mask_loads {
   dict set weighted [$load getNet] 4
+}
+foreach net $keep_nets {
+  dict set weighted $net 4
 }
 
 proc centroid {inst} {
