@@ -91,3 +91,55 @@ second needed no change, and the others changed the interface or the plan.
      - minor
      - No repeater is fitted. If one is, the successor is requested straight from the crossbar register in parallel with the parity check and discarded on a parity error, which keeps E9, E13 and 5.
      - ``latency`` (head holding only the source port, then an entry with copies, at exactly E12), successor-spacing assertion in the walker
+
+Release 1.1: egress port mask
+-----------------------------
+
+The port mask of release 1.1 is made as a functional ECO on both routed
+revisions, with its RTL, model, testbench and specification in the patch
+``eco/mask/mask.patch``. Its plan was reviewed in the same way before the
+patch and the ECO scripts were written. The run names are those of the
+patched testbench, and the flow steps are in ``eco/mask/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 30 26
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1. A central mask flop placed beside the register port is stitched after ``held_wdata[k]_reg`` in chain 7. In shift it captures at 0.72 to 1.00 ns at the fast corner while the cfg_clk flop ahead changes at about 0.50 ns, so the chain loses a bit. The hold false path from ``held_*`` to core_clk covers shift too, so sign-off's timing would not show it.
+     - serious
+     - A new flop joins only a chain whose record names core_clk (chains 0 to 6), after the nearest chained flop. The own scan check traces every chained flop's clock to its port and fails a chain that mixes clocks.
+     - ``make scan_mixed_case`` (a cfg_clk flop moved into chain 0 must fail the check), the scan shift simulation of both ECO'd revisions, shift-mode hold at sign-off. The shift simulation itself also fails that bad case, one shift short, because its cfg_clk runs a quarter period behind core_clk.
+   * - R2. List A {5}, B {5}, C {9, end} with port 5 disabled: A returns empty at E7, B at E11, and the first copy leaves at E16, past 13. Each entry must be read to find its successor.
+     - serious
+     - The bound is E8 plus four cycles for every emptied entry ahead of the first copy, and 13 holds with at most one such entry.
+     - ``port_mask`` (E12 for an emptied head, E16 exactly for two emptied entries, front-port and stack descriptors)
+   * - R3. Counting the 120 MHz revision's mask ECO from its own final database would allow 1,913 more changes on top of its 575, 5.2% of the base.
+     - serious
+     - Both ECO'd configurations take the 115 MHz base's final database as their frozen start, and the goal counts every change against the base's 47,844 instances.
+     - ``eco_cells_pct`` goal of ``mre-mask`` and ``mre-r120-mask``
+   * - R4. A walker's mask copy hung on a context's gated clock loads only when that context writes, so a disabled port still gets copies. A sink on a cfg_clk leaf changes its clock.
+     - minor
+     - New flops hang only on leaf nets whose buffer chain leads back to the core_clk port with no clock gate, or on a leaf buffer added beside a full one. The central register loads through multiplexers.
+     - equivalence with the patched RTL at sign-off, ``port_mask`` (mask writes in mid-traffic), the clock report of each ECO'd revision
+   * - R5. In the 120 MHz rounds each route after a repair lost 0.20 to 0.30 ns, so one repair pass after the ECO route is not enough.
+     - minor
+     - The ECO runs in rounds. Round 1 adds the mask and sizes, and each later round repairs on the previous round's routed extraction until it passes.
+     - each round's record in ``runs/``, sign-off of each ECO'd revision
+   * - R6. After a core reset the mask is 0, and software that writes it only on link changes sends copies to a down port until that link changes again.
+     - minor
+     - The specification has software write ``PORT_DISABLE0`` and ``PORT_DISABLE1`` from the link state, with the tables, before it sets ``CTRL.enable``.
+     - ``mask_reset`` (core reset in mid-traffic with the mask set, read-back 0, mask and tables rewritten before enabling)
+
+Placed timing changed one point of the plan. The plan put the mask into the
+source-port suppression side of each walker's bitmap gates to keep it off
+the return path. On the placed, clock-tree database the suppression side is
+the later input: at one walker's gate the returned bit arrived at 0.48 ns
+and the suppression decode at 2.57 ns (ideal clocks, before the tree). The
+edit therefore masks each gate at whichever input has the larger setup
+slack, and on that database every gate took the returned bit. The paths
+from the central register into the walkers then had +1.58 ns of setup slack
+at the slow corner, so no walker needed a copy of the mask.

@@ -125,6 +125,54 @@ The figures are r19's, from ``make clock_report``
 each corner's SPEF). The revision keeps the base's tree, so its arrivals
 differ only by its wires and the loads of resized cells, by 2 ps at most.
 
+Cell Liberty revision
+---------------------
+
+Both revisions were signed off, and their Liberty views made, with the
+standard-cell Liberty of the OpenROAD platform for SG13G2, revision 0.1.3
+(``sg13g2_stdcell_slow_1p08V_125C.lib`` and
+``sg13g2_stdcell_fast_1p32V_m40C.lib``). The PDK's own copy in ``libs.ref``
+is revision 0.1.4. Its delay and constraint tables match 0.1.3's to within
+0.5%, but it gives each input pin a capacitance range where 0.1.3 gives one
+value, and static timing loads a net with the range's upper end for setup
+and its lower end for hold. With 0.1.4 the block therefore reads slower for
+setup and faster for hold than it did at sign-off. The flow's sessions on
+the routed base gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup WNS, slow, 0.1.3 / 0.1.4 (ns)
+     - hold WNS, fast, 0.1.3 / 0.1.4 (ns)
+   * - r12, route stage (8.70 ns)
+     - -0.489 / -0.713
+     - not compared
+   * - r13, route stage (8.70 ns)
+     - -0.427 / -0.650
+     - not compared
+   * - release flow, route stage (8.70 ns)
+     - -0.082 / -0.282
+     - -0.033 / -0.061
+   * - base as signed off (8.70 ns)
+     - +0.064 / -0.132
+     - +0.014 / -0.015
+
+Among the 1,000 or so worst endpoints of each check, 0.1.4 took up to
+0.29 ns of setup slack at the slow corner and up to 0.05 ns of hold slack
+at the fast corner. Chip-level timing of the block's netlist and SPEF must
+read revision 0.1.3 for the standard cells to reproduce the sign-off
+figures. A chip flow that reads 0.1.4 instead must allow the block's own
+paths those 0.29 ns of setup and 0.05 ns of hold, and will show setup and
+hold misses inside the block that sign-off did not have.
+
+The 120 MHz grade was not timed with 0.1.4. It keeps the base's tree, and
+its rounds changed 1.2% of the base's cells, so we expect the same
+allowance to cover it. The
+block's Liberty views carry 0.1.3's single pin capacitances and were not
+made again with 0.1.4. The design plan's timing correlation section gives
+the comparison of the two files.
+
 SRAM placement
 --------------
 
@@ -188,6 +236,67 @@ the credit counters and clears ``CTRL.enable``, so a queue manager that kept
 its state would wait forever for last records and later overrun the credits.
 ``qm_desc_ready`` stays low from the reset until software enables the engine
 again. A cfg reset alone touches only the register port.
+
+Scan capture across the clock domains
+-------------------------------------
+
+In shift the two clocks may run together, because every chain has one clock
+and no scan path crosses between the domains. In capture the tester must
+keep to these rules:
+
+- In each pattern it pulses the capture clock of one domain only, and never
+  ``core_clk`` and ``cfg_clk`` in the same capture cycle.
+- It leaves at least one 40 ns cycle between the last shift edge and the
+  capture pulse.
+- It holds ``core_rst_n`` and ``cfg_rst_n`` at a fixed level from the last
+  shift edge to the end of capture, and changes them only in tester cycles
+  without a clock pulse, at least one 40 ns cycle before the next pulse.
+
+The block's constraints treat the crossings and the resets the same way in
+every mode, capture included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup
+     - hold
+   * - request flag into the core's request synchronizer
+     - ``set_max_delay`` 8 ns
+     - not timed
+   * - held write, address and data (cfg domain) into the core
+     - ``set_max_delay`` 8 ns
+     - not timed
+   * - acknowledge flag into the cfg domain's acknowledge synchronizer
+     - ``set_max_delay`` 8 ns
+     - not timed
+   * - core read data into ``reg_rdata``
+     - ``set_max_delay`` 8 ns
+     - not timed
+   * - ``core_rst_n``, ``cfg_rst_n`` to the flops (synchronizers bypassed
+       by ``test_mode``)
+     - ``set_max_delay`` 8 ns
+     - not timed (no hold or removal)
+
+The ``set_max_delay`` bounds ignore clock latency. With one clock pulsed in
+a capture, the flops of the other domain last changed at the final shift
+edge, at least one tester cycle earlier, and they hold through the capture
+edge. A crossing path therefore has the full 40 ns cycle less the
+difference in insertion delay between the domains (``core_clk`` reaches its
+registers 1.83 to 2.55 ns after its pin at the slow corner, ``cfg_clk`` 0.90
+to 1.00 ns). Against its 8 ns bound that leaves about 30 ns to spare, and
+no hold race exists, because the launching flop does not change at the
+capture edge. At the shift edges every flop takes its scan input, so no
+crossing is captured there. The same reasoning covers the resets, which do
+not change while a clock pulses.
+
+If both clocks were pulsed in one capture, the crossings would be launched
+and captured at edges whose spacing no check covers. ``cfg_clk`` reaches
+its registers about 0.8 to 1.6 ns before ``core_clk`` reaches the core's, so
+a held address or data bit could change inside a core flop's hold window,
+and a synchronizer's first stage could capture a changing flag, which makes
+the expected response unknown. The capture-mode crossing entry of the
+sign-off configuration states the same rule.
 
 Differences between the revisions
 ---------------------------------

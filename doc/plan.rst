@@ -475,19 +475,94 @@ and rows, and is written into the flow's settings as ``core_size``.
 Timing correlation
 ------------------
 
-The flow's post-route timing is sign-off's. Both extract with the platform's
-OpenRCX rules at nominal RC and scale every capacitance by 1.12 for the slow
-corner and 0.88 for the fast one, keeping the resistance as extracted, and
-both read the platform's cell Liberty (revision 0.1.3). The kit's own
-Liberty (revision 0.1.4, in ``libs.ref``) gives cell delays about 3% longer.
-The flow read it until r13, and that was the whole of the 0.22 ns by which
-its setup read worse than sign-off's (r12: -0.713 against -0.489 ns). On
-r13's routed database the flow's session, with the platform's Liberty and
-its own SPEF, gives the same worst setup slack and total as sign-off,
--0.427 ns and -16.33 ns, to the picosecond. The two SPEFs give the same
-slack in either session, and the flow's free scan controls change no
-functional path's slack. Synthesis still maps with the kit's Liberty, so the
-frozen netlist is unchanged; its delays are the longer of the two.
+The flow's post-route timing is sign-off's. Both extract with the kit's
+OpenRCX rules (``IHP_rcx_patterns.rules``, which the platform links) at
+nominal RC and scale every capacitance by 1.12 for the slow corner and 0.88
+for the fast one, keeping the resistance as extracted. Both read the
+platform's cell Liberty, revision 0.1.3, which sign-off takes for the
+``ihp-sg13g2`` kit because its configuration names no cell Liberty of its
+own. Both also time the SRAMs alike. Sign-off reads the platform's 512x64
+files and the flow the ``libs.ref`` ones, which differ only in the read
+data's ``max_capacitance`` (written in farads in the platform's copy, which
+sign-off mends to 0.064 pF), and both read the two-port files from
+``libs.ref``.
+
+The flow read the kit's own cell Liberty (revision 0.1.4, in ``libs.ref``)
+until r13, and that was the whole of the 0.22 ns by which its setup read
+worse than sign-off's (r12: -0.713 against -0.489 ns). On r13's routed
+database the flow's session gives -0.650 ns with 0.1.4, and with 0.1.3 the
+same worst setup slack and total as sign-off, -0.427 ns and -16.33 ns, to
+the picosecond. The two SPEFs give the same slack in either session, and the
+flow's free scan controls change no functional path's slack.
+
+The two revisions differ in their input pin capacitance ranges, not in
+their delays. We compared them cell by cell with a script at the slow
+(1.08 V, 125 C) and fast (1.32 V, -40 C) corners, taking the ``cell_rise``,
+``cell_fall``, ``rise_transition`` and ``fall_transition`` tables, the
+setup, hold, recovery and removal tables, and every capacitance attribute of
+every pin. Power tables, the other corners, footprints and ``sdf_cond``
+strings were not compared.
+
+- 74 of the 84 cells have equal tables. Among them are every cell type that
+  the run records name on a worst path (``buf_1`` to ``buf_16``, ``inv_1``,
+  ``nand2_2``, ``nand3_1``, ``nor2_1``, ``nor2_2``, ``xnor2_1``, ``a21o_1``,
+  ``dlygate4sd3_1``), the clock gate ``slgcp_1``, and ``sdfrbpq_1``, the scan
+  flop of all 6,578 registers.
+- In the other ten (``a21oi_1``, ``a21oi_2``, ``a22oi_1``, ``o21ai_1``,
+  ``nand4_1``, ``nor4_2``, ``dfrbpq_1``, ``dfrbpq_2``, ``sdfrbp_1``,
+  ``sdfrbp_2``) table entries move by at most 0.5% or 15 ps, as often down
+  as up, and nominal pin capacitances by at most 0.3 fF. Of these,
+  ``a21oi_1``, ``a22oi_1``, ``o21ai_1`` and ``nand4_1`` lie on the release
+  flow's worst paths.
+- 0.1.3 gives each of the 412 input pin capacitance ranges as the nominal
+  value at both ends, and 0.1.4 gives a real range. At the slow corner its
+  upper end lies 11.6% above the nominal value on average (65% at most) and
+  its lower end 10.0% below, and at the fast corner 13.4% above and 11.8%
+  below. The rising capacitance of pin A of ``nor2_1``, for one, is 2.853 fF
+  in 0.1.3 and ranges from 2.616 to 3.081 fF in 0.1.4.
+
+OpenSTA, in the flow and in sign-off alike, takes the upper end of a range
+for late paths and the lower end for early ones. With 0.1.4 every net of a
+launch clock or data path drives a heavier load and every net of a capture
+clock a lighter one, so setup loses on both sides of the check, and hold
+paths get faster too. We rebuilt the base with the release flow, whose
+route and eco stages gave r19's figures again (-0.082 and +0.064 ns), and
+timed its databases (func mode, propagated clocks, OCV, the flow's
+extraction after routing) with each revision and with two hybrid files,
+made by swapping only the ranges between the revisions. Each hybrid read as
+the revision whose ranges it carries, to 0.1 ps, so the ranges make the
+whole difference and the ten cells' table changes none that shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup WNS, slow, 0.1.3 / 0.1.4 (ns)
+     - setup TNS, slow, 0.1.3 / 0.1.4 (ns)
+     - hold WNS, fast, 0.1.3 / 0.1.4 (ns)
+   * - tree stage, placement parasitics
+     - +0.033 / -0.184
+     - 0 / -0.89
+     - +0.050 / +0.004
+   * - route stage
+     - -0.082 / -0.282
+     - -0.08 / -2.02
+     - -0.033 / -0.061
+   * - eco stage, as signed off
+     - +0.064 / -0.132
+     - 0 / -0.29
+     - +0.014 / -0.015
+
+On the route stage's five worst paths the nets' loads rose by 4.8% to 6.3%
+and the cell delays by 2.1% to 3.3%, the launch clock came up to 0.04 ns
+later and the capture clock about 0.02 ns earlier. Two of them run from a
+walker's ``high_half`` to its ``expander``, as r13's worst path did, and
+lost 0.26 ns with 3.2% more cell delay. The "about 3% longer" cell delays
+that r13 saw were this added load.
+
+Synthesis still maps with the kit's Liberty, so the frozen netlist is
+unchanged. Mapped with the platform's in a trial, the same RTL gave 41,599
+cells instead of 41,601, some of them of other drive strengths.
 
 Repair before detailed routing uses global-route parasitics, which read
 slews on the channels' long nets short of the extracted ones (a bank's
