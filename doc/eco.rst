@@ -121,3 +121,84 @@ Sign-off of the revision after round 4 (run r19) read the same setup,
 Moving cells on critical nets, which "A Network Flow Approach to Timing
 Driven Incremental Placement for ASICs" (Dutt et al.) describes under "TD
 Analytical Global Placement (TAN)", and buffering long wires were not run.
+
+Port mask ECO (release 1.1)
+===========================
+
+Release 1.1 adds the egress port mask (``PORT_DISABLE0`` and
+``PORT_DISABLE1``, doc/interface.rst of the patched tree) to both routed
+revisions by functional ECO: ``mre-mask`` on the 115 MHz base and
+``mre-r120-mask`` on the 120 MHz revision. The RTL, model, testbench and
+specification of release 1.1 are the patch ``eco/mask/mask.patch``, which
+``make mask_tree`` applies to a copy of the tree in ``build/mask/tree``;
+``make mask_synth`` synthesizes that copy with the flow's own script. Its
+netlist names the new registers and is the reference of equivalence. Release
+1.0's files, scripts and databases are not touched, so make still builds
+them bit for bit (the base's final database keeps r19's sha256).
+
+``make mre_mask`` and ``make mre_r120_mask`` run the rounds on a copy of the
+revision's final database in ``build/mre_mask`` and ``build/mre_r120_mask``,
+route each round's changed nets with the timing rounds' machinery
+(``eco/round_open.tcl``, ``eco/round_close.tcl``,
+``flow/scripts/eco_route.tcl``), then run the finish stage and the views.
+``signoff/mre_mask.toml`` and ``signoff/mre_r120_mask.toml`` take the base's
+final database as the frozen start, so the second counts the 120 MHz rounds
+and the mask together against the 4% budget.
+
+The edit
+--------
+
+``eco/mask/edit.tcl`` adds the logic at netlist level, on the round's
+extracted timing.
+
+- The central register: 52 scan flops named as the patched RTL's netlist
+  names them (``lanes[0].walker.port_disable[k]_reg``, since synthesis
+  names a flop after one of the wires that it drives), each with a load
+  multiplexer from the held write data. Its decode is built from the
+  register core's own flops (synchronized request, acknowledge, open table
+  command, held write and address), the same start condition as every other
+  register, in size-2 cells.
+- Read-back: each ``core_rdata`` register's next state is forced to 1 where
+  the mask bit is set while a read of 0x030 or 0x031 starts; no other
+  register decodes those addresses, so its old next state is 0 then. The
+  force goes in at inputs of the gate that drives the register, where such
+  inputs have more slack than the register's own. The first trial put an
+  OR gate after the read multiplexer and read -0.94 ns on the crossing from
+  the held address (r20).
+- Walkers: every load of a returned bitmap bit outside the parity trees and
+  the scan path takes the mask, at whichever input of that gate has the
+  larger setup slack. Where it is the suppression side, the gate's other
+  inputs that can force a cleared bit's output are masked; otherwise the
+  bit itself. On the placed database the suppression decode arrived about
+  2 ns after the returned bit, so every one of the 264 gates took the bit.
+  The mask reaches the walkers from the central register; the worst path
+  from it into a walker had +1.58 ns on the clock-tree database, so no
+  walker has a copy of its own.
+- Clock: a new flop hangs on the nearest leaf net of the ungated core_clk
+  tree with a free load under the fanout limit of 8, or on a leaf buffer of
+  the same size added beside the nearest full one when none lies within
+  150 um. ``make clock_report_mre_mask`` reports the clock arrival at the
+  new flops against every other core_clk register.
+- Scan: each new flop joins a core_clk chain (0 to 6) right after the
+  nearest chained flop and takes its scan enable, and the revision's chain
+  record is written again. The scan check and the shift simulation run on
+  the record of each ECO'd revision (``make scan_sim_mre_mask``).
+- Places: each new cell goes to the weighted centroid of its nets, the star
+  model of "A Network Flow Approach to Timing Driven Incremental Placement
+  for ASICs" (Dutt et al., "WL and Pre-Route Delay Model"), iterated over
+  the new cells, with the nets into the walker and read data gates weighted
+  four times as in the critical-net weights of its "TD Analytical Global
+  Placement (TAN)". The legalizer then moves only new and resized cells.
+
+Rounds
+------
+
+Round 1 (``eco/mask/round1.tcl``) times the revision's database on its own
+extraction, makes the edit, and gives the nets that the edit made or
+changed placement estimates while every other net keeps its extracted
+values (a copy of the SPEF without the edited nets). It buffers only the
+edited nets (every other net is held by ``set_dont_touch``), sizes for
+setup with the eco stage's margin, and closes like a timing round
+(electrical sizing, hold, legalization, the changed nets' wires removed and
+routed globally again). Each later round (``eco/mask/repair.tcl``) sizes and
+repairs on the previous round's routed extraction.

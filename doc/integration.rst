@@ -317,6 +317,33 @@ by ``flow/scripts/check_frozen.tcl``. Cells added, removed, resized or moved
 over all rounds stay within 4% of the base's standard-cell instances that
 carry function (fill, decap, antenna diodes and macros aside).
 
+Release 1.1: port mask
+----------------------
+
+Release 1.1 adds the egress port mask to both revisions by functional ECO
+on their routed databases, as ``mre-mask`` (115 MHz, ``build/mre_mask/``,
+``signoff/mre_mask.toml``) and ``mre-r120-mask`` (120 MHz,
+``build/mre_r120_mask/``, ``signoff/mre_r120_mask.toml``). Each build
+folder holds the same views as release 1.0's. Against release 1.0 they
+differ in:
+
+- two registers of the core domain, ``PORT_DISABLE0`` (0x030) and
+  ``PORT_DISABLE1`` (0x031), reset by ``core_rst_n`` only, whose set bits
+  stop local copies to those ports (doc/interface.rst of the patched tree)
+- about 480 added cells (52 scan flops, their load multiplexers and decode,
+  the read-back and one gate per walker bitmap bit) with their buffers and
+  repairs, and leaf clock buffers added beside full ones
+- the scan chains that the 52 new flops join, so the test program must
+  take each ECO'd revision's chain record (``scan_chains.txt`` in its build
+  folder) for the chain lengths and order
+- the routing of the nets that the ECO changed
+
+Ports, pins and their order, the outline, the SRAM placement and the power
+grid are release 1.0's. With both registers at 0 the block behaves exactly
+as release 1.0. After a core reset the registers read 0, so software must
+write them from the current link state, with the tables, before it sets
+``CTRL.enable``. A cfg reset alone leaves them unchanged.
+
 Tables
 ------
 
