@@ -188,3 +188,30 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 0
      - 0 router violations, DRC clean
      - 0.871 / 0.877
+   * - r20-mask-trial
+     - 3f41529 (mask round 1 on r22's route stage database)
+     - the mask's round 1 and its route, in a trial folder
+     - -0.039 (8.70, flow's extraction); -0.082 before the round
+     - -0.043
+     - +0.040 (fast, flow's extraction)
+     - congestion warned at global route, cleared by the detailed route
+     - 0 router violations
+     - 679 cells new or resized
+   * - r21-mask-base
+     - 6a16813 (``make mre_mask`` on r22's base)
+     - the mask's round 1 routed, round 2 placed; no sign-off
+     - +0.089 (8.70, flow's extraction, round 1); +0.064 before it
+     - 0
+     - +0.044 (fast, flow's extraction, round 1)
+     - congestion warned at global route, cleared by the detailed route
+     - 0 router violations
+     - 1.19% of the base's cells after round 1 (sign-off's count)
+   * - r22-clean-1.0
+     - 7e0c95a (release 1.0's inputs)
+     - release 1.0 from an empty folder, stopped in its 120 MHz rounds and base sign-off
+     - base as r19 (same sha256)
+     - 0
+     - as r19
+     - 0
+     - 0 router violations
+     - 0.871

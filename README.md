@@ -11,19 +11,32 @@ revision made by timing ECO rounds on the routed 115 MHz database.
 
 ![Routed block, run r19](runs/r18-eco-guides/layout.png)
 
-Both revisions are **signed off** by run r19 (runs/r19-clean-chain), from
-`make signoff` at commit 8af5967 in a fresh clone whose build folder began
-empty: `SIGNOFF PASS mre: 29 passed` for the 115 MHz base and
-`SIGNOFF PASS mre-r120: 30 passed` for the 120 MHz revision, in every mode
-at the three corners, with DRC, LVS and antennas clean, the revision within
-1.20% of its 4% instance budget, and every own check passing. The build's
-stages ran as the commits landed (the record lists which ran at which
-commit); at 8af5967 `make signoff` rebuilt nothing and ran both sign-offs
-and the own checks. On the same build, `signoff run --release` passed for
-both configurations (`SIGNOFF PASS mre: 30 passed`, `SIGNOFF PASS
-mre-r120: 31 passed`, the record check included). Release 1.0 is tagged
-`release-1.0` on the commit that lands this README; its build inputs are
-8af5967's.
+Release 1.0, the two revisions above, is **signed off** by run r19
+(runs/r19-clean-chain), from `make signoff` at commit 8af5967 in a fresh
+clone whose build folder began empty: `SIGNOFF PASS mre: 29 passed` for the
+115 MHz base and `SIGNOFF PASS mre-r120: 30 passed` for the 120 MHz
+revision, in every mode at the three corners, with DRC, LVS and antennas
+clean, the revision within 1.20% of its 4% instance budget, and every own
+check passing. The build's stages ran as the commits landed (the record
+lists which ran at which commit); at 8af5967 `make signoff` rebuilt nothing
+and ran both sign-offs and the own checks. On the same build,
+`signoff run --release` passed for both configurations (`SIGNOFF PASS mre:
+30 passed`, `SIGNOFF PASS mre-r120: 31 passed`, the record check included).
+Release 1.0 is commit 31152d2 (build inputs of 8af5967); no tag marks it.
+
+Release 1.1 adds an egress port mask (`PORT_DISABLE0`, `PORT_DISABLE1`) to
+both revisions by functional ECO on their routed databases, as `mre-mask`
+and `mre-r120-mask`. It is **not signed off**. The patch (RTL, model,
+testbench, specification), the ECO rounds, the sign-off configurations and
+the make steps have landed, and CI runs the patched tree's bench. On the
+base (run r21), round 1 routed at +0.089 ns setup and +0.044 ns fast-corner
+hold on the flow's extraction, proved equivalent to the patched RTL, kept
+the frozen ports, pins and outline, and used 1.19% of the 4% budget; it left
+11 outputs of the central register over their capacitance limit, which
+round 2 sizes. Round 2's route, the finish stage and the sign-off of
+`mre-mask` were not reached in the session, and `mre-r120-mask` has not been
+built. The one `make signoff` from an empty folder that builds and signs off
+release 1.1 has not been run.
 
 The block is one flat level, so the sign-off command's timing is the flat
 timing of the whole block; there is no partition to time across.
@@ -67,10 +80,12 @@ Icarus Verilog and the IHP SG13G2 PDK. The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants`,
-the four-state check and the latency cases beside the flow through placement
-(`make place`), then `signoff run --early` on the placed database, the size
-check, the floorplan check and the scan shift simulation, each own check
-with its failing case, and ends with a line `N passed, N failed`. It took
+the four-state check, the latency cases and
+`signoff run signoff/mre_mask.toml --only lock,design,bench` on release
+1.1's patched tree beside the flow through placement (`make place`), then
+`signoff run --early` on the placed database, the size check, the floorplan
+check and the scan shift simulation, each own check with its failing case,
+and ends with a line `N passed, N failed`. It took
 12.4 minutes in a fresh clone at 64f2b35 on an otherwise idle machine,
 nearly all of it placement.
 
@@ -82,12 +97,26 @@ inputs changes (each stage hashes the settings up to its own section).
 base's routed database: the four ECO rounds in `eco/`, the route of each
 round's changed nets, the finish stage and the views at 8.33 ns.
 
-`make signoff` builds both revisions from a clean checkout to GDS and their
-views, base first, then runs `signoff run` on `signoff/mre.toml` and
-`signoff/mre_r120.toml` with `--record` and the project's own checks. Only
-the command's `SIGNOFF PASS` signs a revision off. From an empty build
-folder it takes about four hours with eight threads (an estimate from the
-stage times of r19).
+`make mask_tree` applies release 1.1's patch (`eco/mask/mask.patch`) to a
+copy of the tree in `build/mask/tree`, and `make mask_synth` synthesizes it.
+`make mre_mask` and `make mre_r120_mask` add the port mask to each
+revision's final database by the rounds in `eco/mask/`, route their changed
+nets and run the finish stage and the views, in `build/mre_mask/` and
+`build/mre_r120_mask/` (doc/eco.rst).
+
+`make signoff` builds release 1.1 from a clean checkout: release 1.0's two
+revisions, whose final databases must keep release 1.0's sha256, the mask
+ECO on each, their views, `signoff run --record` on `signoff/mre_mask.toml`
+and `signoff/mre_r120_mask.toml`, and the own checks of all four revisions.
+Steps that do not depend on each other run side by side, and
+`build/steps.log` records each step's start and end. `make signoff_1_0`
+builds and signs off release 1.0 alone. Only the command's `SIGNOFF PASS`
+signs a revision off. A clean run of release 1.0 in this session (r22,
+7e0c95a, with other runs on the machine beside it) took 3 h 43 min from an
+empty folder to the base's views; its 120 MHz rounds took about two more
+hours and its base sign-off over two hours at four cores (gate simulation
+alone 91 minutes), so a whole run takes well over six hours. The earlier
+figure of about four hours was an estimate and was wrong.
 
 ## Own checks
 
@@ -103,8 +132,8 @@ well, which must fail it.
 | no control output unknown after reset (Icarus, four-state) | tests/xcheck/run.sh | tests/cases/xcheck_credit_reset |
 | latency bounds and reset release counts of the interface (bench assertions) | tests/latency/run.sh | tests/cases/latency_extra_stage, tests/cases/latency_release_cfg |
 | starting utilization, aspect ratio, keep-outs, pin sides, south pin order, macro orientation, chains, routing layers | flow/scripts/check_floorplan.tcl | tests/cases/floorplan_misplaced |
-| scan shift through all eight chains at 25 MHz | tests/scan/run.sh | tests/cases/scan_swapped_flops |
-| the revision's macro places and every grid shape equal the base's | flow/scripts/check_frozen.tcl | tests/cases/frozen_moved_macro |
+| scan shift through all eight chains at 25 MHz, and every chained flop on its chain's clock | tests/scan/netlist.tcl, tests/scan/run.sh | tests/cases/scan_swapped_flops, tests/cases/scan_mixed_clocks |
+| each ECO'd revision's macro places and every grid shape equal the base's | flow/scripts/check_frozen.tcl | tests/cases/frozen_moved_macro |
 
 ## Documents
 
@@ -116,7 +145,7 @@ well, which must fail it.
 - `doc/integration.rst`: pin order, SRAM placement, clocks, supply and resets
   for the chip, for both revisions.
 - `doc/eco.rst`: the 120 MHz ECO rounds, how each was chosen, and the
-  instance budget.
+  instance budget; the port mask ECO of release 1.1.
 - `runs/runs.rst`: the table of runs and a record of each.
 
 ## Open
@@ -143,11 +172,29 @@ well, which must fail it.
   checks).
 - The SRAMs' fast Liberty is at -55 C while the standard cells' fast corner is
   -40 C; the flow and sign-off use the -55 C view at the fast corner.
-- Sign-off times the cells with the platform's Liberty (revision 0.1.3); the
-  kit's own (0.1.4) is about 3% slower, and the flow follows sign-off
-  (doc/plan.rst, Timing correlation).
+- Sign-off times the cells with the platform's Liberty (revision 0.1.3). The
+  kit's own (0.1.4) has the same delay tables within 0.5% but gives input
+  pin capacitance ranges, whose upper end static timing takes for setup:
+  the signed-off base reads -0.132 ns with it against +0.064 ns
+  (doc/plan.rst, Timing correlation; doc/integration.rst). The comment in
+  `flow/settings.tcl` still says "about 3% longer", and the placement timing
+  report (`flow/scripts/report_timing.tcl`) still reads 0.1.4; neither is
+  changed, because the settings are hashed into every stage of release 1.0.
 - r19's build folder began empty, but its stages ran across commits as the
   revision's rounds were written (runs/r19-clean-chain); one `make signoff`
   from an empty folder at the release commit, in a single run, has not been
-  made. Runs repeat exactly at the pinned thread count (r18 and r19 gave
-  byte-equal databases).
+  made here (r22 was stopped by the end of the session after the base's
+  stages, three of the four 120 MHz rounds and most of the base's
+  sign-off). Runs repeat exactly at the pinned thread count (r18, r19 and
+  r22 gave byte-equal base databases).
+- Release 1.1 is not signed off (see above). `signoff/release-1.0.sha256`,
+  which the `release_1_0` step of `make signoff` checks, is not yet
+  committed: the 120 MHz revision's full sha256 has not been taken from a
+  run here, so that step fails until it is.
+- The mask rounds' routes spend a third of their time in antenna rounds
+  (22 and then 3 nets in r21's round 1), which lengthens the 120 MHz
+  revision's branch of a clean run.
+- Mutant draws other than sign-off's (seeds 5 and 8) leave survivors in
+  release 1.0's logic (walker request masks, synchronizer and capture
+  resets, register port, dispatch flow match) below the overall bar; sign-off's
+  own draw passes. No test was added for them.
