@@ -202,3 +202,28 @@ setup with the eco stage's margin, and closes like a timing round
 (electrical sizing, hold, legalization, the changed nets' wires removed and
 routed globally again). Each later round (``eco/mask/repair.tcl``) sizes and
 repairs on the previous round's routed extraction.
+
+On the base (run r21, 8.70 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - what it did
+     - setup on its input / after its sizing / routed (ns)
+     - cells new or resized
+   * - 1 (``eco/mask/round1.tcl``)
+     - the edit (482 cells), 50 buffers on the edited nets, 8 gates sized,
+       2 drivers sized for slew, 21 hold buffers
+     - +0.064 / +0.173 / +0.089, hold +0.044 at the fast corner
+     - 563
+   * - 2 (``eco/mask/repair.tcl``)
+     - 11 gates sized for setup, 22 drivers for capacitance (the central
+       register's outputs at 0.32 to 0.35 pF against 0.30), 4 hold buffers
+     - +0.089 / +0.257 / not reached in r21
+     - 37
+
+After round 1 sign-off's own count against the base was 553 cells added, 10
+resized and 4 moved, 1.19% of the budget, and equivalence with the patched
+RTL passed. The 120 MHz revision's mask ECO has not been run yet; its
+budget is what the 120 MHz rounds left (1.20% used).
