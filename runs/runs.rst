@@ -208,7 +208,7 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 1.19% of the base's cells after round 1 (sign-off's count)
    * - r22-clean-1.0
      - 7e0c95a (release 1.0's inputs)
-     - release 1.0 from an empty folder, stopped in its 120 MHz rounds and base sign-off
+     - release 1.0 from an empty folder; SIGNOFF PASS mre; stopped in the 120 MHz sign-off
      - base as r19 (same sha256)
      - 0
      - as r19

@@ -26,12 +26,20 @@ and the mask trials and rounds of r20 and r21 from 09:07 on.
      - status 0
    * - base sign-off, ``-j 4``
      - 10:38:20
-     - not ended
-     - every check that had ended passed (gate simulation after 91 minutes)
-   * - 120 MHz rounds
+     - 12:33:28
+     - ``SIGNOFF PASS mre: 29 passed`` (gate simulation 91 minutes, DRC 113)
+   * - 120 MHz rounds, finish and views
      - 10:38:20
+     - 12:28:24
+     - status 0; final database sha256 d1094034cabc..., r19's
+   * - 120 MHz own checks
+     - 12:28:24
+     - 12:32:26
+     - status 0 (frozen macros and grid, clock report, scan shift)
+   * - 120 MHz sign-off, ``-j 4``
+     - 12:28:24
      - not ended
-     - rounds 1 to 3 routed by 12:18
+     - stopped by the end of the session
 
 Stage ends from the databases' times: synthesis 06:55:46, floorplan and
 power grid 06:55:59, placement 07:17:00 (21 minutes), clock tree 07:21:52,
@@ -40,6 +48,8 @@ route 09:06:55 (1 h 45 min), eco stage 10:32:38 (1 h 26 min), finish
 pinned eight threads with the other builds beside them, so they took
 longer than r19's 92 and 48 minutes.
 
-The run was stopped by the end of the session, so it does not replace the
-one uninterrupted ``make signoff`` that the README lists as open. It showed
-that the checkout still builds release 1.0's base bit for bit.
+The run was stopped by the end of the session during the 120 MHz sign-off,
+so it does not replace the one uninterrupted ``make signoff`` that the
+README lists as open. It showed that the checkout still builds both of
+release 1.0's final databases bit for bit, and their hashes are now in
+``signoff/release-1.0.sha256``, which ``make signoff`` checks.

@@ -113,10 +113,13 @@ Steps that do not depend on each other run side by side, and
 builds and signs off release 1.0 alone. Only the command's `SIGNOFF PASS`
 signs a revision off. A clean run of release 1.0 in this session (r22,
 7e0c95a, with other runs on the machine beside it) took 3 h 43 min from an
-empty folder to the base's views; its 120 MHz rounds took about two more
-hours and its base sign-off over two hours at four cores (gate simulation
-alone 91 minutes), so a whole run takes well over six hours. The earlier
-figure of about four hours was an estimate and was wrong.
+empty folder to the base's views and 1 h 50 min more for the 120 MHz rounds
+and their views; the base's sign-off, at four cores beside the rounds, took
+1 h 55 min and passed (`SIGNOFF PASS mre: 29 passed`), and the 120 MHz
+revision's sign-off had not ended when the session did. Both final databases
+had r19's sha256 (`signoff/release-1.0.sha256`). A whole run therefore takes
+more than six hours here. The earlier figure of about four hours was an
+estimate and was wrong.
 
 ## Own checks
 
@@ -183,14 +186,10 @@ well, which must fail it.
 - r19's build folder began empty, but its stages ran across commits as the
   revision's rounds were written (runs/r19-clean-chain); one `make signoff`
   from an empty folder at the release commit, in a single run, has not been
-  made here (r22 was stopped by the end of the session after the base's
-  stages, three of the four 120 MHz rounds and most of the base's
-  sign-off). Runs repeat exactly at the pinned thread count (r18, r19 and
-  r22 gave byte-equal base databases).
-- Release 1.1 is not signed off (see above). `signoff/release-1.0.sha256`,
-  which the `release_1_0` step of `make signoff` checks, is not yet
-  committed: the 120 MHz revision's full sha256 has not been taken from a
-  run here, so that step fails until it is.
+  made here (r22 passed the base's sign-off and built the 120 MHz revision
+  bit for bit, and was stopped by the end of the session during that
+  revision's sign-off). Runs repeat exactly at the pinned thread count (r18,
+  r19 and r22 gave byte-equal final databases).
 - The mask rounds' routes spend a third of their time in antenna rounds
   (22 and then 3 nets in r21's round 1), which lengthens the 120 MHz
   revision's branch of a clean run.
