@@ -220,7 +220,7 @@ On the base (run r21, 8.70 ns):
    * - 2 (``eco/mask/repair.tcl``)
      - 11 gates sized for setup, 22 drivers for capacitance (the central
        register's outputs at 0.32 to 0.35 pF against 0.30), 4 hold buffers
-     - +0.089 / +0.257 / not reached in r21
+     - +0.089 / +0.257 / +0.123, hold +0.050 at the fast corner
      - 37
 
 After round 1 sign-off's own count against the base was 553 cells added, 10

@@ -199,10 +199,10 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 679 cells new or resized
    * - r21-mask-base
      - 6a16813 (``make mre_mask`` on r22's base)
-     - the mask's round 1 routed, round 2 placed; no sign-off
-     - +0.089 (8.70, flow's extraction, round 1); +0.064 before it
+     - both mask rounds routed, finish stage; no sign-off
+     - +0.123 (8.70, flow's extraction, round 2); +0.064 before the ECO
      - 0
-     - +0.044 (fast, flow's extraction, round 1)
+     - +0.050 (fast, flow's extraction, round 2)
      - congestion warned at global route, cleared by the detailed route
      - 0 router violations
      - 1.19% of the base's cells after round 1 (sign-off's count)

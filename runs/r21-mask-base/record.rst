@@ -53,9 +53,27 @@ Round 2
     electrical and hold                22 drivers sized, 4 hold buffers, hold +0.050 ns
     legalized                          37 cells new or resized; wires of 107 nets removed
 
-Its route was still running when the session ended, so round 2's routed
-figures, the finish stage, the views and the sign-off of ``mre-mask`` were
-not reached here. A second copy of round 2 and its route, started by a
-mistaken ``make picture`` with another build folder, ran beside it for 30
-minutes in the same folder until it was stopped; both rounds had the same
-inputs, and round 2 is to be run again from a clean folder.
+    routed, extracted                  setup +0.123 ns; hold +0.050 ns (fast)
+
+The finish stage then wrote the revision's GDS, netlist and SPEF, and its
+own checks passed on the final database:
+
+- ``make scan_sim_mre_mask``: every chained flop on its chain's clock, and
+  all eight chains flushed (45 new flops in chain 5, now 973 long, and 7 in
+  chain 6, now 935).
+- ``make check_frozen_mre_mask``: 14 macros and 65,120 grid shapes as in
+  the base.
+- ``make clock_report_mre_mask``: the 52 new flops see the clock at 2.059 to
+  2.233 ns at the slow corner (every other core_clk register 1.836 to
+  2.562) and 0.801 to 0.852 ns at the fast corner (0.721 to 1.000). 33 of
+  them hang on 12 existing leaf nets and 19 on 4 leaf buffers added beside
+  full ones.
+
+The sign-off of ``mre-mask`` was not run in the session.
+
+A second copy of round 2 and its route, started by a mistaken
+``make picture`` with another build folder, ran beside the real one for 30
+minutes in the same folder until it was stopped, before either route wrote
+its database. Both had the same inputs, but their logs are interleaved
+(``mask2_route.log``), so round 2's detailed-route lines are not quoted
+here. The clean run of release 1.1 will route it again.

@@ -29,12 +29,12 @@ both revisions by functional ECO on their routed databases, as `mre-mask`
 and `mre-r120-mask`. It is **not signed off**. The patch (RTL, model,
 testbench, specification), the ECO rounds, the sign-off configurations and
 the make steps have landed, and CI runs the patched tree's bench. On the
-base (run r21), round 1 routed at +0.089 ns setup and +0.044 ns fast-corner
-hold on the flow's extraction, proved equivalent to the patched RTL, kept
-the frozen ports, pins and outline, and used 1.19% of the 4% budget; it left
-11 outputs of the central register over their capacitance limit, which
-round 2 sizes. Round 2's route, the finish stage and the sign-off of
-`mre-mask` were not reached in the session, and `mre-r120-mask` has not been
+base (run r21), two rounds routed at +0.123 ns setup and +0.050 ns
+fast-corner hold on the flow's extraction; round 1 was proved equivalent to
+the patched RTL, kept the frozen ports, pins and outline and used 1.19% of
+the 4% budget, and the final database passed the scan check with its new
+chain record and the frozen macro and grid check. The sign-off of
+`mre-mask` was not run in the session, and `mre-r120-mask` has not been
 built. The one `make signoff` from an empty folder that builds and signs off
 release 1.1 has not been run.
 
