@@ -69,7 +69,7 @@ corner with 5% derates unless stated.
 | clock pin slew | 150 ps at the typical corner | met (104 ps) | met (104 ps) |
 | scan | eight chains flushed at 25 MHz | all eight pass on the final netlist (`make scan_sim`) | all eight pass on the final netlist (the commands of `make scan_sim_r120`, run by hand after the sign-off) |
 | coverage, mutants | sign-off's bars | 99.75% lines, 98.97% branches; mutants 29 of 30, control 20 of 20 | the same bench |
-| CI | about 20 minutes | 12.4 minutes, 10 passed, 0 failed (64f2b35, fresh clone, `.ci/run`; 16.9 minutes at 41347a4 beside other runs) | |
+| CI | about 20 minutes | 12 passed, 0 failed in 26.1 minutes at 47dd025 (fresh clone, `.ci/run`, empty HOME) beside two layout runs and a sign-off; 10 passed in 12.4 minutes at 64f2b35 on an idle machine, before the patched tree and the mixed-clock case were added | |
 
 ## Use
 
@@ -87,7 +87,8 @@ the four-state check, the latency cases and
 check and the scan shift simulation, each own check with its failing case,
 and ends with a line `N passed, N failed`. It took
 12.4 minutes in a fresh clone at 64f2b35 on an otherwise idle machine,
-nearly all of it placement.
+nearly all of it placement, and 26.1 minutes at 47dd025 with two layout
+runs and a sign-off beside it (12 passed, 0 failed).
 
 Flow stages: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make route`, `make eco`, `make finish`, `make views`;
