@@ -16,8 +16,10 @@ ci:
 # port mask ECO on each, their views, the sign-off command on the two ECO'd
 # revisions and the project's own checks of all four. Branches that do not
 # depend on each other run side by side: the base's mask ECO and its sign-off
-# beside the 120 MHz rounds, each sign-off at four cores, and the flow's
-# stages keep their pinned thread counts. Every step runs to its end (-k),
+# beside the 120 MHz rounds, and the flow's stages keep their pinned thread
+# counts. The base's mask sign-off runs beside build steps at five cores; the
+# last sign-off (mre-r120-mask) has most of the machine to itself and takes
+# ten, since its design rule check is the longest item. Every step runs to its end (-k),
 # and the target fails when any step failed. Each step writes its start and
 # end times to build/steps.log. It takes hours.
 SIGNOFF_STEPS := signoff_mre_mask signoff_mre_r120_mask checks_base checks_r120 checks_mre_mask checks_mre_r120_mask release_1_0
@@ -68,12 +70,12 @@ signoff_mre_r120: r120_build
 
 signoff_mre_mask: mre_mask_build
 	$(call step_start,signoff_mre_mask); status=0; \
-	signoff run signoff/mre_mask.toml -j 4 --record || status=1; \
+	signoff run signoff/mre_mask.toml -j 5 --record || status=1; \
 	$(call step_end,signoff_mre_mask)
 
 signoff_mre_r120_mask: mre_r120_mask_build
 	$(call step_start,signoff_mre_r120_mask); status=0; \
-	signoff run signoff/mre_r120_mask.toml -j 4 --record || status=1; \
+	signoff run signoff/mre_r120_mask.toml -j 10 --record || status=1; \
 	$(call step_end,signoff_mre_r120_mask)
 
 # OWN CHECKS
