@@ -200,8 +200,14 @@ values (a copy of the SPEF without the edited nets). It buffers only the
 edited nets (every other net is held by ``set_dont_touch``), sizes for
 setup with the eco stage's margin, and closes like a timing round
 (electrical sizing, hold, legalization, the changed nets' wires removed and
-routed globally again). Each later round (``eco/mask/repair.tcl``) sizes and
-repairs on the previous round's routed extraction.
+routed globally again). Each later round (``eco/mask/repair.tcl``) makes
+every central register ``sg13g2_sdfrbpq_2``, then sizes and repairs on the
+previous round's routed extraction. Each central register drives its bit to
+five walkers and the read-back gate, 0.30 to 0.35 pF once routed, at the
+0.30 pF limit of ``sg13g2_sdfrbpq_1``; sizing only those that the
+extraction read over it left one at 303 fF in sign-off (r23), after the
+round's route had lengthened its net. The registers are new cells, so their
+size costs nothing of the instance budget.
 
 On the base (run r21, 8.70 ns):
 

@@ -215,3 +215,12 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 0
      - 0 router violations
      - 0.871
+   * - r23-mask-signoff
+     - fae2dcd (sign-off of r21's final database, no record)
+     - sign-off: SIGNOFF FAIL mre-mask, electrical (one central register's Q at 303 fF against 300) and record
+     - +0.123 (8.70)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - DRC, LVS and antennas clean
+     - 1.23% of the budget (sign-off's count)
