@@ -54,7 +54,7 @@ Trial of the change
 r21's stages redid round 2 onwards (round 1's inputs were unchanged)::
 
     6_mask1, extracted                 setup +0.089 ns; hold +0.044 ns (fast)
-    central registers                  52 at sg13g2_sdfrbpq_2 (30 resized)
+    central registers                  52 at sg13g2_sdfrbpq_2 (all 52 were sdfrbpq_1)
     sizing on the extraction           setup +0.260 ns
     electrical and hold                3 drivers sized, hold +0.050 ns
     legalized                          70 cells new or resized; wires of 187 nets removed
