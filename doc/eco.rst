@@ -231,5 +231,44 @@ On the base (run r21, 8.70 ns):
 
 After round 1 sign-off's own count against the base was 553 cells added, 10
 resized and 4 moved, 1.19% of the budget, and equivalence with the patched
-RTL passed. The 120 MHz revision's mask ECO has not been run yet; its
-budget is what the 120 MHz rounds left (1.20% used).
+RTL passed. The rows above are r21's, whose round 2 sized only the central
+registers that its extraction read over the limit. With afe0162 round 2
+makes all 52 of them ``sg13g2_sdfrbpq_2`` (r23's trial on r21's round 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - what it did
+     - setup on its input / after its sizing / routed (ns)
+     - cells new or resized
+   * - 2 (``eco/mask/repair.tcl``, afe0162)
+     - 52 central registers to ``sg13g2_sdfrbpq_2``, 11 gates sized for
+       setup, 3 drivers sized for slew or capacitance, 4 hold buffers
+     - +0.089 / +0.260 / +0.117, hold +0.049 at the fast corner
+     - 70
+
+On the 120 MHz revision (run r25, 8.33 ns, on release 1.0's 120 MHz final
+database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - what it did
+     - setup on its input / after its sizing / routed (ns)
+     - cells new or resized
+   * - 1 (``eco/mask/round1.tcl``)
+     - the edit (482 cells: mask applied at 265 returned-bit inputs, 4 leaf
+       clock buffers), 51 buffers on 21 edited nets, 3 gates sized, 5 hold
+       buffers
+     - +0.175 / +0.251 / +0.109, hold +0.036 at the fast corner
+     - 541
+   * - 2 (``eco/mask/repair.tcl``)
+     - 52 central registers to ``sg13g2_sdfrbpq_2``, 13 gates sized for
+       setup, 9 hold buffers
+     - +0.109 / +0.251 / +0.247, hold +0.045 at the fast corner
+     - 73
+
+Sign-off counts the 120 MHz rounds and the mask together against the base
+(``[frozen] start``); the figures are in r25's record.

@@ -224,3 +224,12 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 0
      - DRC, LVS and antennas clean
      - 1.23% of the budget (sign-off's count)
+   * - r25-r120-mask
+     - afe0162 (round 1 at fae2dcd, equal inputs), on r22's release 1.0 build
+     - both mask rounds on the 120 MHz revision, views; SIGNOFF PASS mre-r120-mask: 30 passed, recorded
+     - +0.247 (8.33)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - DRC, LVS and antennas clean
+     - 2.39% of the budget (564 added, 335 resized, 246 moved)

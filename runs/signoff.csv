@@ -32,3 +32,20 @@ mre-r120,setup_slack_ns,0.175238
 mre-r120,synth_cells,41601
 mre-r120,timed_endpoints,61999
 mre-r120,wire_length_um,4.82922e+06
+mre-r120-mask,bench_copies_per_cycle,4.467
+mre-r120-mask,bench_window_end_ns,200252
+mre-r120-mask,bench_window_start_ns,187202
+mre-r120-mask,cell_area_um2,886113
+mre-r120-mask,core_area_um2,5.19281e+06
+mre-r120-mask,die_area_um2,5.29494e+06
+mre-r120-mask,eco_cells_pct,2.39319
+mre-r120-mask,excepted_endpoints,29320
+mre-r120-mask,exceptions,16
+mre-r120-mask,hold_slack_ns,0.045354
+mre-r120-mask,max_delays_ns,8
+mre-r120-mask,period_ns,8.33
+mre-r120-mask,power_mw,96.7644
+mre-r120-mask,setup_slack_ns,0.2472
+mre-r120-mask,synth_cells,41754
+mre-r120-mask,timed_endpoints,62467
+mre-r120-mask,wire_length_um,4.98992e+06
