@@ -337,6 +337,13 @@ differ in:
   take each ECO'd revision's chain record (``scan_chains.txt`` in its build
   folder) for the chain lengths and order
 - the routing of the nets that the ECO changed
+- power on the sign-off workload at the typical corner: 96.76 mW for
+  ``mre-r120-mask`` (r25) against 96.17 mW for ``mre-r120``; 93.13 mW for
+  ``mre-mask`` (r26) against 92.56 mW for ``mre``
+- the new flops' clock arrival, which lies inside the spread of the other
+  core_clk registers (2.061 to 2.250 ns against 1.833 to 2.558 ns at the
+  slow corner on ``mre-r120-mask``, r25), so the block's clock latency seen
+  by the chip is release 1.0's
 
 Ports, pins and their order, the outline, the SRAM placement and the power
 grid are release 1.0's. With both registers at 0 the block behaves exactly

@@ -233,3 +233,21 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 0
      - DRC, LVS and antennas clean
      - 2.39% of the budget (564 added, 335 resized, 246 moved)
+   * - r24-clean-1.1
+     - fae2dcd, moved to afe0162 before any mask stage (``make signoff``, empty folder)
+     - release 1.0 rebuilt bit for bit; mre-mask built (equal to r26); running at the session's end
+     - as r19 and r26
+     - 0
+     - as r19 and r26
+     - 0
+     - 0 router violations
+     - as r26
+   * - r26-mask-base
+     - afe0162 (round 1 of r21, equal inputs), sign-off at c5b85e1
+     - base's mask round 2 to views; SIGNOFF PASS mre-mask: 30 passed, recorded
+     - +0.117 (8.70)
+     - 0
+     - +0.049 (fast)
+     - 0
+     - DRC, LVS and antennas clean
+     - 1.23% of the budget (557 added, 21 resized, 9 moved)

@@ -15,6 +15,23 @@ mre,setup_slack_ns,0.064475
 mre,synth_cells,41601
 mre,timed_endpoints,61999
 mre,wire_length_um,4.82691e+06
+mre-mask,bench_copies_per_cycle,4.467
+mre-mask,bench_window_end_ns,200252
+mre-mask,bench_window_start_ns,187202
+mre-mask,cell_area_um2,880298
+mre-mask,core_area_um2,5.19281e+06
+mre-mask,die_area_um2,5.29494e+06
+mre-mask,eco_cells_pct,1.2269
+mre-mask,excepted_endpoints,29320
+mre-mask,exceptions,16
+mre-mask,hold_slack_ns,0.049316
+mre-mask,max_delays_ns,8
+mre-mask,period_ns,8.7
+mre-mask,power_mw,93.1307
+mre-mask,setup_slack_ns,0.116716
+mre-mask,synth_cells,41754
+mre-mask,timed_endpoints,62467
+mre-mask,wire_length_um,4.98639e+06
 mre-r120,bench_copies_per_cycle,4.467
 mre-r120,bench_window_end_ns,200252
 mre-r120,bench_window_start_ns,187202

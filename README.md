@@ -9,66 +9,87 @@ copies in order. It is one flat block in IHP SG13G2 with 14 SRAM macros,
 built by the project's own Yosys and OpenROAD flow at 115 MHz, with a 120 MHz
 revision made by timing ECO rounds on the routed 115 MHz database.
 
-![Routed block, run r19](runs/r18-eco-guides/layout.png)
+Release 1.1 adds an egress port mask (`PORT_DISABLE0` at 0x030 and
+`PORT_DISABLE1` at 0x031): a copy to a disabled front port is no longer
+enqueued. It is a functional ECO on both routed revisions of release 1.0:
+`mre-mask` on the 115 MHz base and `mre-r120-mask` on the 120 MHz revision.
 
-Release 1.0, the two revisions above, is **signed off** by run r19
-(runs/r19-clean-chain), from `make signoff` at commit 8af5967 in a fresh
-clone whose build folder began empty: `SIGNOFF PASS mre: 29 passed` for the
-115 MHz base and `SIGNOFF PASS mre-r120: 30 passed` for the 120 MHz
-revision, in every mode at the three corners, with DRC, LVS and antennas
-clean, the revision within 1.20% of its 4% instance budget, and every own
-check passing. The build's stages ran as the commits landed (the record
-lists which ran at which commit); at 8af5967 `make signoff` rebuilt nothing
-and ran both sign-offs and the own checks. On the same build,
-`signoff run --release` passed for both configurations (`SIGNOFF PASS mre:
-30 passed`, `SIGNOFF PASS mre-r120: 31 passed`, the record check included).
-Release 1.0 is commit 31152d2 (build inputs of 8af5967); no tag marks it.
+![Routed 120 MHz revision with the port mask, run r25](runs/r25-r120-mask/layout.png)
 
-Release 1.1 adds an egress port mask (`PORT_DISABLE0`, `PORT_DISABLE1`) to
-both revisions by functional ECO on their routed databases, as `mre-mask`
-and `mre-r120-mask`. It is **not signed off**. The patch (RTL, model,
-testbench, specification), the ECO rounds, the sign-off configurations and
-the make steps have landed, and CI runs the patched tree's bench. On the
-base (run r21), two rounds routed at +0.123 ns setup and +0.050 ns
-fast-corner hold on the flow's extraction; round 1 was proved equivalent to
-the patched RTL, kept the frozen ports, pins and outline and used 1.19% of
-the 4% budget, and the final database passed the scan check with its new
-chain record and the frozen macro and grid check. The sign-off of
-`mre-mask` was not run in the session, and `mre-r120-mask` has not been
-built. The one `make signoff` from an empty folder that builds and signs off
-release 1.1 has not been run.
+## Release 1.1
+
+| revision | period | sign-off | run |
+| --- | --- | --- | --- |
+| `mre-r120-mask` | 8.33 ns | **SIGNOFF PASS mre-r120-mask: 30 passed**, recorded | r25 |
+| `mre-mask` | 8.70 ns | **SIGNOFF PASS mre-mask: 30 passed**, recorded | r26 |
+
+- `mre-r120-mask` was built by `make -f flow/Makefile mre_r120_mask` at
+  afe0162 (its round 1 at fae2dcd, whose inputs to it are equal) on a copy
+  of r22's build of release 1.0, whose 120 MHz final database has release
+  1.0's sha256, and signed off with `signoff run signoff/mre_r120_mask.toml
+  -j 5 --record` on the result (sign-off 1.6d; final database sha256
+  `7b2b585943b7...`). Its own checks (scan shift of all eight chains, the
+  frozen macros and grid, the clock report) pass.
+- `mre-mask` was built by `make -f flow/Makefile mre_mask` at afe0162
+  (round 2 onwards; round 1 is r21's, whose inputs are unchanged) on r22's
+  base, and signed off with `signoff run signoff/mre_mask.toml -j 5
+  --record` (final database sha256 `2e2195920a84...`). Its own checks pass.
+  Its first sign-off (r23, on r21's round 2) failed one capacitance item, a
+  central register's output at 303 fF against 300; afe0162 makes every
+  central register the 2 size in the repair rounds.
+- The one clean `make signoff` of release 1.1 (r24) began at fae2dcd at
+  13:15:49Z from an empty build folder. At 15:41:50Z, while the base's
+  route stage ran, its checkout was moved to afe0162, whose only change is
+  the mask's round 2 script, which no stage had read yet (r23 found the
+  reason). It rebuilt release 1.0's base bit for bit (sha256 `687e3868a668...`)
+  in 3 h 40 min and passed the base's own checks; it rebuilt the 120 MHz
+  revision bit for bit (`release_1_0` passed at 18:45:05Z) and passed its
+  own checks, and built `mre-mask` to a final database byte-equal to r26's,
+  whose own checks passed and whose sign-off therefore stands for it. When
+  this was written, r24 was running `mre-mask`'s recorded sign-off and
+  `mre-r120-mask`'s rounds. The chain of dependent steps (base 3 h 40 min,
+  the 120 MHz rounds 1 h 49 min, the mask rounds on them about 2 h 15 min,
+  the sign-off about 1 h 30 min) is longer than the eight hours of a
+  session on this machine, so r24 could not end inside it, and SIGNOFF PASS
+  from that one run is not reached. r25's and r26's sign-offs stand for
+  r24's ECO'd databases only where their sha256 are equal, as release 1.0's
+  sign-off stands for its rebuilt databases; for `mre-mask` they are.
+- `signoff run --release` has not been run on the release 1.1
+  configurations.
+
+Release 1.0 (`mre` and `mre-r120`, commit 31152d2, signed off by r19) stays
+buildable and signed off: `make signoff_1_0` builds and signs it off alone,
+and `make signoff` checks that both of its final databases keep the sha256
+in `signoff/release-1.0.sha256`. Its figures are in runs/release-1.0.md.
 
 The block is one flat level, so the sign-off command's timing is the flat
 timing of the whole block; there is no partition to time across.
 
 ## Targets and results
 
-Figures come from `make signoff` at 8af5967 (run r19, sign-off 1.6d), which
-ran `signoff run signoff/mre.toml -j 8 --record` and
-`signoff run signoff/mre_r120.toml -j 8 --record`, recorded in
-runs/signoff.csv, unless another source is named. Timing is at the slow
-corner with 5% derates unless stated.
+Figures for `mre-r120-mask` come from r25's recorded sign-off (sign-off
+1.6d, runs/signoff.csv), for `mre-mask` from r26's recorded sign-off, unless another
+source is named. Timing is at the slow corner with 5% derates unless
+stated.
 
-| target | specification | 115 MHz base (r19) | 120 MHz revision (r19) |
+| target | specification | `mre-mask` (8.70 ns) | `mre-r120-mask` (8.33 ns, r25) |
 | --- | --- | --- | --- |
-| core_clk setup, func | 8.70 ns (base), 8.33 ns (revision) | +0.064 ns slow, +3.393 typical, +4.501 fast | +0.175 ns slow, +3.231 typical, +4.131 fast |
-| setup, shift and capture | 40 ns | +1.043 ns slow | +1.043 ns slow |
-| hold, every mode | met | +0.161 ns slow, +0.067 typical, +0.014 fast | +0.187 ns slow, +0.096 typical, +0.049 fast |
+| core_clk setup, func | 8.70 ns (mre-mask), 8.33 ns (mre-r120-mask) | +0.117 ns slow, +3.423 typical, +4.500 fast | +0.247 ns slow, +3.273 typical, +4.130 fast |
+| setup, shift and capture | 40 ns | +0.988 ns slow | +0.986 ns slow |
+| hold, every mode | met | +0.184 ns slow, +0.098 typical, +0.049 fast | +0.174 ns slow, +0.093 typical, +0.045 fast |
 | cfg_clk | 20 ns | met | met |
-| period | 8.70 ns (base), 8.33 ns (revision) | 8.70 ns | 8.33 ns |
-| ECO instance budget | 4% of the base's functional instances | | 1.20%: 17 added, 320 resized, 238 moved, 0 removed, of 47,844; at most 1,913 allowed |
-| throughput, workload conditions | 4.0 copies per cycle | 4.467 at LANES = 5 (bench, sign-off) | the same RTL |
-| first copy after acceptance | 13 cycles | E8, E12 with an emptied head entry (bench) | the same RTL |
-| successor request | 5 cycles | 4 cycles (bench) | the same RTL |
-| cells | about 30,000 | 41,601 at synthesis, 33,828 without buffers (LANES = 5); 48,362 placed, 47,844 with a function | 48,384 placed |
-| outline | rectangle 1.6:1, 50% starting utilization; die at most 5,300,000 um2 | core 2880.00 x 1803.06 um (0.499); die 2900.16 x 1825.74 um, 5,294,938 um2 | the same |
-| static IR drop | 3% per rail | 1.38 mV (0.12%) | 1.45 mV (0.12%) |
-| DRC, LVS | clean | both clean | both clean |
-| antennas | none | none | none |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met | met |
+| ECO instance budget | 4% of the base's 47,844 functional instances, counted from the base | 1.23%: 557 added, 21 resized, 9 moved, 0 removed | 2.39%: 564 added, 335 resized, 246 moved, 0 removed (the 120 MHz rounds and the mask) |
+| egress port mask | release 1.1's specification | bench on the patched tree: 16 of 16 items (runs port_mask and mask_reset among them) | the same netlist and bench: 16 of 16 items |
+| throughput, workload conditions, mask 0 | 4.0 copies per cycle, release 1.0's | 4.467, as release 1.0 | 4.467, as release 1.0 |
+| first copy after acceptance | 13 cycles; E8 plus four cycles an emptied entry | E8, E12 and E16 with emptied head entries (bench) | the same netlist |
+| cells | about 30,000 | 41,754 at synthesis of the patched tree | the same netlist |
+| outline | 1.6:1, die at most 5,300,000 um2 | as release 1.0 (frozen, sign-off `frozen`) | as release 1.0 |
+| static IR drop | 3% per rail | 1.38 mV (0.115%) | 1.45 mV (0.121%) |
+| DRC, LVS, antennas | clean | clean | clean |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met (worst 256 fF against 300) | met |
 | clock pin slew | 150 ps at the typical corner | met (104 ps) | met (104 ps) |
-| scan | eight chains flushed at 25 MHz | all eight pass on the final netlist (`make scan_sim`) | all eight pass on the final netlist (the commands of `make scan_sim_r120`, run by hand after the sign-off) |
-| coverage, mutants | sign-off's bars | 99.75% lines, 98.97% branches; mutants 29 of 30, control 20 of 20 | the same bench |
+| scan | eight chains flushed at 25 MHz, new flops never in chain 7 | all eight pass (`make scan_sim_mre_mask`), new flops in chains 5 and 6 | all eight pass (`make scan_sim_mre_r120_mask`), new flops in chains 5 and 6 |
+| coverage, mutants | sign-off's bars | 99.75% lines, 99.0% branches; mutants 29 of 30, control 20 of 20 | 99.75% lines, 99.0% branches; mutants 29 of 30, control 20 of 20 |
 | CI | about 20 minutes | 12 passed, 0 failed in 26.1 minutes at 47dd025 (fresh clone, `.ci/run`, empty HOME) beside two layout runs and a sign-off; 10 passed in 12.4 minutes at 64f2b35 on an idle machine, before the patched tree and the mixed-clock case were added | |
 
 ## Use
@@ -112,15 +133,17 @@ and `signoff/mre_r120_mask.toml`, and the own checks of all four revisions.
 Steps that do not depend on each other run side by side, and
 `build/steps.log` records each step's start and end. `make signoff_1_0`
 builds and signs off release 1.0 alone. Only the command's `SIGNOFF PASS`
-signs a revision off. A clean run of release 1.0 in this session (r22,
-7e0c95a, with other runs on the machine beside it) took 3 h 43 min from an
-empty folder to the base's views and 1 h 50 min more for the 120 MHz rounds
-and their views; the base's sign-off, at four cores beside the rounds, took
-1 h 55 min and passed (`SIGNOFF PASS mre: 29 passed`), and the 120 MHz
-revision's sign-off had not ended when the session did. Both final databases
-had r19's sha256 (`signoff/release-1.0.sha256`). A whole run therefore takes
-more than six hours here. The earlier figure of about four hours was an
-estimate and was wrong.
+signs a revision off. The final sign-off step runs at ten cores, the base's
+mask sign-off at five beside build steps.
+
+Measured here (15 cores, with other runs beside each): from an empty
+folder to the base's views 3 h 40 min (r24) and 3 h 43 min (r22); the 120
+MHz rounds and their views 1 h 49 min (r24); the mask rounds, finish and
+views 2 h 10 min on the base (r24) and about 2 h 15 min on the 120 MHz
+revision (r25, less a stopped round); a sign-off 1 h 28 min to 1 h 55 min
+at four or five cores, most of it the design rule check. The dependent
+chain to `mre-r120-mask`'s sign-off is therefore about nine hours, longer
+than a session here; r24 did not end inside its session.
 
 ## Own checks
 
@@ -150,10 +173,23 @@ well, which must fail it.
   for the chip, for both revisions.
 - `doc/eco.rst`: the 120 MHz ECO rounds, how each was chosen, and the
   instance budget; the port mask ECO of release 1.1.
-- `runs/runs.rst`: the table of runs and a record of each.
+- `runs/runs.rst`: the table of runs and a record of each;
+  `runs/release-1.0.md`: release 1.0's status and figures.
 
 ## Open
 
+- Release 1.1's one clean `make signoff` (r24) cannot end inside a session
+  on this machine: its dependent chain is about nine hours
+  (Use). Its checkout was also moved once, before any mask stage ran
+  (Release 1.1). SIGNOFF PASS for both ECO'd revisions from that one run is
+  therefore not reached; r25 and r26 signed off databases built by
+  the same make targets on release 1.0's rebuilt databases. Shortening the
+  chain needs a change of method, not of settings: a second mask round only
+  where the first round's routed extraction fails (R5 asks for rounds until
+  it passes, and on the 120 MHz revision r25's round 1 routed at +0.109
+  ns with no slew or capacitance violation on the flow's extraction).
+- `signoff run --release` has not been run on the release 1.1
+  configurations.
 - The routes after the revision's rounds draw only the changed nets, but the
   router still redraws some unchanged ones: in rounds 1 to 3 one path of the
   same cone lost 0.2 to 0.3 ns on a weak buffer whose long net took 0.06 to
@@ -173,7 +209,8 @@ well, which must fail it.
   unit that the plan describes were not built, and the tree is now frozen.
 - One mutant survives: a lost reset on a list bank's capture register, which
   no output can show (argument in tb/mre_tb.sv beside the reset release
-  checks).
+  checks). The same survivor stands in both release 1.1 sign-offs (r25,
+  r26: 29 of 30).
 - The SRAMs' fast Liberty is at -55 C while the standard cells' fast corner is
   -40 C; the flow and sign-off use the -55 C view at the fast corner.
 - Sign-off times the cells with the platform's Liberty (revision 0.1.3). The
@@ -184,13 +221,14 @@ well, which must fail it.
   `flow/settings.tcl` still says "about 3% longer", and the placement timing
   report (`flow/scripts/report_timing.tcl`) still reads 0.1.4; neither is
   changed, because the settings are hashed into every stage of release 1.0.
-- r19's build folder began empty, but its stages ran across commits as the
-  revision's rounds were written (runs/r19-clean-chain); one `make signoff`
-  from an empty folder at the release commit, in a single run, has not been
-  made here (r22 passed the base's sign-off and built the 120 MHz revision
-  bit for bit, and was stopped by the end of the session during that
-  revision's sign-off). Runs repeat exactly at the pinned thread count (r18,
-  r19 and r22 gave byte-equal final databases).
+- Release 1.0 has no single `make signoff_1_0` run with both sign-offs
+  from an empty folder at its release commit: r19's stages ran across
+  commits (runs/r19-clean-chain), and r22 was stopped by the end of its
+  session during the 120 MHz sign-off. r22 and r24 each rebuilt both final
+  databases from an empty folder in one run with r19's sha256, so r19's
+  sign-off stands for them. Runs repeat exactly at the pinned thread count
+  (r18, r19, r22 and r24 gave byte-equal final databases; r24's mask rounds
+  on the base gave r21's and r26's databases byte for byte).
 - The mask rounds' routes spend a third of their time in antenna rounds
   (22 and then 3 nets in r21's round 1), which lengthens the 120 MHz
   revision's branch of a clean run.
