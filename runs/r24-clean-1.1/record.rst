@@ -32,9 +32,10 @@ Steps (``build/steps.log`` and the databases' times)::
     release_1_0           18:45:04 to 18:45:05   passed: both final databases
                                                  have release 1.0's sha256
     checks_mre_mask       19:06:19 to 19:09:31   passed
-    mre_r120_mask_build   18:45:04 to (running when this was written)
-    signoff_mre_mask      from 19:06:19 (running when this was written)
-    signoff_mre_r120_mask not started when this was written
+    mre_r120_mask_build   18:45:04 to 20:31:46   final database (views after), 1 h 47 min
+    signoff_mre_mask      19:06:19 to 20:31:11   SIGNOFF PASS mre-mask: 30 passed,
+                                                 recorded (rows equal to r26's)
+    signoff_mre_r120_mask, checks_mre_r120_mask  not run: the session ended first
 
 Release 1.0 was rebuilt bit for bit: ``sha256sum --check
 signoff/release-1.0.sha256`` passed on the base (``687e3868a668...``) and
@@ -48,3 +49,9 @@ byte-equal to r26's (``0d7dc72d5076...``).
 The base's mask ECO ended with a final database byte-equal to r26's
 (``2e2195920a84...``), which r26 signed off (SIGNOFF PASS mre-mask: 30
 passed).
+
+The 120 MHz revision's mask round 1 wrote a database byte-equal to r25's
+(``681e7cb6c0a0...``), and its round 2 placement one byte-equal to r25's
+(``a4c09362dced...``).
+Its final database has sha256 ``7b2b585943b7...``, as r25's, so r25's
+sign-off stands for it.

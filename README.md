@@ -41,19 +41,21 @@ enqueued. It is a functional ECO on both routed revisions of release 1.0:
   13:15:49Z from an empty build folder. At 15:41:50Z, while the base's
   route stage ran, its checkout was moved to afe0162, whose only change is
   the mask's round 2 script, which no stage had read yet (r23 found the
-  reason). It rebuilt release 1.0's base bit for bit (sha256 `687e3868a668...`)
-  in 3 h 40 min and passed the base's own checks; it rebuilt the 120 MHz
-  revision bit for bit (`release_1_0` passed at 18:45:05Z) and passed its
-  own checks, and built `mre-mask` to a final database byte-equal to r26's,
-  whose own checks passed and whose sign-off therefore stands for it. When
-  this was written, r24 was running `mre-mask`'s recorded sign-off and
-  `mre-r120-mask`'s rounds. The chain of dependent steps (base 3 h 40 min,
-  the 120 MHz rounds 1 h 49 min, the mask rounds on them about 2 h 15 min,
-  the sign-off about 1 h 30 min) is longer than the eight hours of a
-  session on this machine, so r24 could not end inside it, and SIGNOFF PASS
-  from that one run is not reached. r25's and r26's sign-offs stand for
-  r24's ECO'd databases only where their sha256 are equal, as release 1.0's
-  sign-off stands for its rebuilt databases; for `mre-mask` they are.
+  reason). It rebuilt release 1.0's base bit for bit (sha256
+  `687e3868a668...`) in 3 h 40 min and the 120 MHz revision bit for bit
+  (`release_1_0` passed at 18:45:05Z), and their own checks passed. It
+  built `mre-mask` to a final database byte-equal to r26's, its own checks
+  passed, and its own recorded sign-off ended at 20:31:11Z with
+  `SIGNOFF PASS mre-mask: 30 passed`. It built `mre-r120-mask` to a final
+  database byte-equal to r25's (sha256 `7b2b585943b7...`, written at
+  20:31:46Z), so r25's sign-off stands for it, as release 1.0's sign-off
+  stands for its rebuilt databases; but r24's own sign-off of
+  `mre-r120-mask` and that revision's own checks could not run before the
+  session's end. The chain of dependent steps (base 3 h 40 min, the 120
+  MHz rounds 1 h 49 min, the mask rounds on them 1 h 47 min, the sign-off
+  about 1 h 30 min, with other runs beside it) is longer than a session
+  here, so SIGNOFF PASS for `mre-r120-mask` from that one run is not
+  reached.
 - `signoff run --release` has not been run on the release 1.1
   configurations.
 
@@ -139,10 +141,10 @@ mask sign-off at five beside build steps.
 Measured here (15 cores, with other runs beside each): from an empty
 folder to the base's views 3 h 40 min (r24) and 3 h 43 min (r22); the 120
 MHz rounds and their views 1 h 49 min (r24); the mask rounds, finish and
-views 2 h 10 min on the base (r24) and about 2 h 15 min on the 120 MHz
-revision (r25, less a stopped round); a sign-off 1 h 28 min to 1 h 55 min
-at four or five cores, most of it the design rule check. The dependent
-chain to `mre-r120-mask`'s sign-off is therefore about nine hours, longer
+views 2 h 10 min on the base and 1 h 47 min on the 120 MHz revision (r24,
+to the final database); a sign-off 1 h 28 min to 1 h 55 min at four or
+five cores, most of it the design rule check. The dependent chain to
+`mre-r120-mask`'s sign-off is therefore about eight and a half hours, longer
 than a session here; r24 did not end inside its session.
 
 ## Own checks
@@ -178,12 +180,11 @@ well, which must fail it.
 
 ## Open
 
-- Release 1.1's one clean `make signoff` (r24) cannot end inside a session
-  on this machine: its dependent chain is about nine hours
-  (Use). Its checkout was also moved once, before any mask stage ran
-  (Release 1.1). SIGNOFF PASS for both ECO'd revisions from that one run is
-  therefore not reached; r25 and r26 signed off databases built by
-  the same make targets on release 1.0's rebuilt databases. Shortening the
+- Release 1.1's one clean `make signoff` (r24) did not end inside the
+  session: it passed `mre-mask`'s sign-off and built `mre-r120-mask` byte
+  for byte as r25 (signed off), but its own sign-off of `mre-r120-mask`
+  did not run. Its checkout was also moved once, before any mask stage ran
+  (Release 1.1). Shortening the
   chain needs a change of method, not of settings: a second mask round only
   where the first round's routed extraction fails (R5 asks for rounds until
   it passes, and on the 120 MHz revision r25's round 1 routed at +0.109
