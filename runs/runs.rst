@@ -235,7 +235,7 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 2.39% of the budget (564 added, 335 resized, 246 moved)
    * - r24-clean-1.1
      - fae2dcd, moved to afe0162 before any mask stage (``make signoff``, empty folder)
-     - release 1.0 rebuilt bit for bit; SIGNOFF PASS mre-mask: 30 passed (recorded); mre-r120-mask built equal to r25; its sign-off not run (session's end)
+     - release 1.0 rebuilt bit for bit; SIGNOFF PASS mre-mask: 30 passed (recorded); mre-r120-mask built equal to r25, own checks passed; its sign-off not ended (session's end)
      - as r19 and r26
      - 0
      - as r19 and r26

@@ -32,10 +32,11 @@ Steps (``build/steps.log`` and the databases' times)::
     release_1_0           18:45:04 to 18:45:05   passed: both final databases
                                                  have release 1.0's sha256
     checks_mre_mask       19:06:19 to 19:09:31   passed
-    mre_r120_mask_build   18:45:04 to 20:31:46   final database (views after), 1 h 47 min
+    mre_r120_mask_build   18:45:04 to 20:32:59   1 h 48 min (final database at 20:31:46)
     signoff_mre_mask      19:06:19 to 20:31:11   SIGNOFF PASS mre-mask: 30 passed,
                                                  recorded (rows equal to r26's)
-    signoff_mre_r120_mask, checks_mre_r120_mask  not run: the session ended first
+    checks_mre_r120_mask  20:32:59 to 20:34:27   passed
+    signoff_mre_r120_mask from 20:32:59 at -j 10; not ended when the session ended
 
 Release 1.0 was rebuilt bit for bit: ``sha256sum --check
 signoff/release-1.0.sha256`` passed on the base (``687e3868a668...``) and

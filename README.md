@@ -49,9 +49,9 @@ enqueued. It is a functional ECO on both routed revisions of release 1.0:
   `SIGNOFF PASS mre-mask: 30 passed`. It built `mre-r120-mask` to a final
   database byte-equal to r25's (sha256 `7b2b585943b7...`, written at
   20:31:46Z), so r25's sign-off stands for it, as release 1.0's sign-off
-  stands for its rebuilt databases; but r24's own sign-off of
-  `mre-r120-mask` and that revision's own checks could not run before the
-  session's end. The chain of dependent steps (base 3 h 40 min, the 120
+  stands for its rebuilt databases, and its own checks passed; but r24's
+  own sign-off of `mre-r120-mask`, started at 20:32:59Z at ten cores, had
+  not ended when the session did. The chain of dependent steps (base 3 h 40 min, the 120
   MHz rounds 1 h 49 min, the mask rounds on them 1 h 47 min, the sign-off
   about 1 h 30 min, with other runs beside it) is longer than a session
   here, so SIGNOFF PASS for `mre-r120-mask` from that one run is not
@@ -183,7 +183,7 @@ well, which must fail it.
 - Release 1.1's one clean `make signoff` (r24) did not end inside the
   session: it passed `mre-mask`'s sign-off and built `mre-r120-mask` byte
   for byte as r25 (signed off), but its own sign-off of `mre-r120-mask`
-  did not run. Its checkout was also moved once, before any mask stage ran
+  did not end. Its checkout was also moved once, before any mask stage ran
   (Release 1.1). Shortening the
   chain needs a change of method, not of settings: a second mask round only
   where the first round's routed extraction fails (R5 asks for rounds until
