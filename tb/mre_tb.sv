@@ -471,6 +471,23 @@ module mre_tb;
     // REGISTER ACCESS
     task reg_access(input bit write, input logic [9:0] address, input logic [31:0] data,
                     output logic [31:0] rdata, input int timeout = 200);
+      bit acknowledged;
+      raise_request(write, address, data, timeout, acknowledged);
+      if (!acknowledged) begin
+        @(negedge cfg_clk);
+        reg_req = 1'b0;
+        rdata = 'x;
+        return;
+      end
+      rdata = reg_rdata;
+      if (write && rdata !== 32'd0)
+        fail($sformatf("reg_rdata is 0x%08h after a write of 0x%03h", rdata, address));
+      drop_request(address, timeout);
+    endtask
+
+    // Raises a request and returns with reg_req still high once reg_ack is high
+    task raise_request(input bit write, input logic [9:0] address, input logic [31:0] data, input int timeout,
+                       output bit acknowledged);
       int waited;
       @(negedge cfg_clk);
       reg_req = 1'b1;
@@ -483,16 +500,13 @@ module mre_tb;
         @(posedge cfg_clk);
         waited++;
       end while (reg_ack !== 1'b1 && waited < timeout);
-      if (reg_ack !== 1'b1) begin
+      acknowledged = reg_ack === 1'b1;
+      if (!acknowledged)
         fail($sformatf("no reg_ack for %s of 0x%03h", write ? "write" : "read", address));
-        @(negedge cfg_clk);
-        reg_req = 1'b0;
-        rdata = 'x;
-        return;
-      end
-      rdata = reg_rdata;
-      if (write && rdata !== 32'd0)
-        fail($sformatf("reg_rdata is 0x%08h after a write of 0x%03h", rdata, address));
+    endtask
+
+    task drop_request(input logic [9:0] address, input int timeout);
+      int waited;
       @(negedge cfg_clk);
       reg_req = 1'b0;
       reg_write = 1'($urandom);
@@ -993,6 +1007,89 @@ module mre_tb;
       enable(1);
       wait_idle();
       check_counters("after re-enable");
+
+      lookups_back_to_back();
+      port_pairs();
+      check_counters("port pairs");
+    endtask
+
+    // Lookups back to back over both table rows, with this module's head in the high half of the group entry and
+    // then in the low half
+    task lookups_back_to_back();
+      logic [2:0] module_ids[2];
+      logic [7:0] east_mask[8];
+      logic [7:0] west_mask[8];
+      int groups[8];
+      int head;
+
+      module_ids = '{3'd6, 3'd3};
+      foreach (module_ids[k]) begin
+        foreach (east_mask[s]) begin
+          east_mask[s] = 8'($urandom);
+          west_mask[s] = 8'($urandom);
+        end
+        configure(module_ids[k], 6'd50, 6'd51, east_mask, west_mask);
+        for (int g = 0; g < 8; g++) begin
+          groups[g] = (g < 4 ? 60 : 600) + 16 * k + g % 4;
+          build_list(1, 1, 3, PORTS, head);
+          write_group(groups[g], group_entry(8'($urandom) | (8'd1 << module_ids[k]), head, module_ids[k]));
+        end
+        for (int i = 0; i < 64; i++)
+          send(front_port(groups[$urandom_range(7)], $urandom_range(51)));
+        wait_idle();
+      end
+    endtask
+
+    // Runs of ports at each spacing, one from every port, so that every pair of adjacent ports and of ports a power
+    // of two plus one apart leads an entry and follows a copy in another. A run that starts below its spacing gets
+    // a second entry with port 0 in front. The list is walked on every lane.
+    task port_pairs();
+      int spacings[$];
+      int pointers[$];
+      logic [51:0] bitmaps[$];
+      logic [11:0] encaps[$];
+      logic [51:0] bitmap;
+      bit walked[LANES];
+      int lanes_walked;
+
+      configure_plain(3'd5);
+      spacings = '{1, 2, 3, 5, 9, 17, 33};
+      foreach (spacings[k])
+        for (int low = 0; low + spacings[k] < PORTS; low++) begin
+          bitmap = '0;
+          for (int port = low; port < PORTS; port += spacings[k])
+            bitmap[port] = 1'b1;
+          pointers.push_back(allocate_entry());
+          bitmaps.push_back(bitmap);
+          encaps.push_back(12'h5A5);
+          if (low > 0 && low < spacings[k]) begin
+            pointers.push_back(allocate_entry());
+            bitmaps.push_back(bitmap | 52'd1);
+            encaps.push_back(12'h5A5);
+          end
+        end
+      write_chain(pointers, bitmaps, encaps);
+      write_group(80, group_entry(8'h20, pointers[0], 3'd5));
+
+      // One walk per lane in each round, from source ports that hold no copy
+      wait_idle();
+      keep_finished = 1;
+      finished.delete();
+      lanes_walked = 0;
+      for (int round = 0; round < 4 && lanes_walked < LANES; round++) begin
+        for (int l = 0; l < LANES; l++)
+          send(front_port(80, 52 + l));
+        wait_idle(40000, "port pairs");
+        foreach (finished[h])
+          walked[finished[h].lane] = 1;
+        finished.delete();
+        lanes_walked = 0;
+        foreach (walked[l])
+          lanes_walked += walked[l];
+      end
+      keep_finished = 0;
+      if (lanes_walked < LANES)
+        fail($sformatf("port pairs: the list was walked on %0d lanes only", lanes_walked));
     endtask
 
     // LATENCY
@@ -1095,6 +1192,7 @@ module mre_tb;
       int good_head;
       int stall_head;
       int bad;
+      int bad_heads[4];
       logic [7:0] east_mask[8];
       logic [7:0] west_mask[8];
       tracker item;
@@ -1143,6 +1241,15 @@ module mre_tb;
       // Own bit clear in the table: mismatch for stack descriptors carrying it
       write_group(107, group_entry(8'h09, good_head, 3'd2));
       write_group(108, group_entry(8'hC7, good_head, 3'd2));
+
+      // List parity error at the head, one entry in each bank
+      for (int bank = 0; bank < 4; bank++) begin
+        set_parity_inject(1);
+        bad_heads[bank] = allocate_entry(bank);
+        write_list(bad_heads[bank], make_list_entry(52'(1) << (20 + bank), 11'(good_head), 12'h990 + 12'(bank), 1'b0));
+        set_parity_inject(0);
+        write_group(109 + bank, group_entry(8'h04, bad_heads[bank], 3'd2));
+      end
       enable(1);
 
       // Source fields: one group and source module, told apart by the source port alone
@@ -1175,6 +1282,11 @@ module mre_tb;
       send_alone(front_port(104, 5), item);
       send_alone(front_port(105, 5), item);
       check_counters("list parity");
+      // Each bad entry counts once, also while the engine idles after reading it
+      for (int bank = 0; bank < 4; bank++)
+        send_alone(front_port(109 + bank, 5), item);
+      wait_cycles(50);
+      check_counters("list parity in every bank");
       // Group parity
       send_alone(front_port(106, 5), item);
       check_first(item, 13, "group parity");
@@ -1256,6 +1368,15 @@ module mre_tb;
       wait_idle(60000, "cyclic walks in every context");
       check_counters("walk limit in every context");
       check_credits_home("walk limit in every context");
+
+      // NO CHECK OF THE WALK POSITION CLOCK PHASE
+      // The edge on which a context's walk position (mre_walker, ptr and count behind walk_gate) loads can't be
+      // seen at any output. Clocked on the falling edge, the registers would load half a cycle early the values
+      // that the rising edge loads, because their enable and data are settled from the rising edge on. Their
+      // readers sample at rising edges and don't read them in that cycle: candidate_ptr takes wi.head or in_next
+      // while load or arrive is high, and in_at_limit reads the count of the context whose entry returns at the
+      // next edge, which is never one that loads or takes an entry now, since a context has at most one read in
+      // flight and a free context none.
     endtask
 
     // TABLE UPDATES AND DRAIN
@@ -1662,9 +1783,9 @@ module mre_tb;
 
     // FLOW ORDER
     // The first descriptor, a long walk, stalls on its lane. A second one of its flow must not start while other
-    // lanes have credit, and one of another flow, accepted after the second, waits behind it. Any lane choice
-    // shows a missing hold: on another lane the second walk presents at once, and on the first one's lane the
-    // expander interleaves the two.
+    // lanes have credit, and one of another flow, accepted after the second, waits behind it until the second
+    // starts, and no longer. Any lane choice shows a missing hold: on another lane the second walk presents at
+    // once, and on the first one's lane the expander interleaves the two.
     task flow_order_held(input int group);
       logic [47:0] first;
       logic [47:0] second;
@@ -1714,6 +1835,10 @@ module mre_tb;
           if (finished[other[47:27]].first_edge <= finished[first[47:27]].last_edge)
             fail($sformatf("flow order: descriptor 0x%012h, accepted behind a held one, started before the hold ended",
                            other));
+          // Once the held descriptor has started, nothing holds the one of another flow behind it
+          if (finished[other[47:27]].first_edge > finished[second[47:27]].last_edge)
+            fail($sformatf("flow order: descriptor 0x%012h waited for the end of 0x%012h, of another flow", other,
+                           second));
           lanes_taken.push_back(first_lane);
           lanes_taken.push_back(finished[second[47:27]].lane);
         end
@@ -1762,6 +1887,46 @@ module mre_tb;
       wait_idle();
     endtask
 
+    // The second of a pair waits for the first, and a release-only descriptor of another flow waits behind it.
+    // Once the second starts, the release must not wait for its end. Slow walks without copies fill the lower
+    // contexts of every lane, so that the second is loaded into each context of each lane in turn.
+    task flow_released(input int pair_group, input int slow_group, input int release_group);
+      logic [47:0] first;
+      logic [47:0] second;
+      logic [47:0] other;
+      logic [20:0] handles[$];
+      int waited;
+      for (int busy = 0; busy < CONTEXTS; busy++) begin
+        wait_idle();
+        keep_finished = 1;
+        for (int i = 0; i < busy * LANES; i++)
+          send(spread(slow_group, 2));
+        wait_cycles(30);
+        for (int round = 0; round < LANES; round++) begin
+          first = front_port(pair_group, 40 + round);
+          second = {new_handle(), first[26:0]};
+          other = spread(release_group);
+          send(first);
+          send(second);
+          send(other);
+          waited = 0;
+          while (pending.size() != 0 && waited < 100) begin
+            wait_cycles(1);
+            waited++;
+          end
+          handles = '{second[47:27], other[47:27]};
+          wait_done(handles, 500, "released flow");
+          if (finished.exists(second[47:27]) && finished.exists(other[47:27])
+              && finished[other[47:27]].first_edge > finished[second[47:27]].last_edge)
+            fail($sformatf("flow order: descriptor 0x%012h waited for the end of 0x%012h, of another flow", other,
+                           second));
+        end
+      end
+      wait_idle();
+      keep_finished = 0;
+      finished.delete();
+    endtask
+
     // CREDITS AND THE QUEUE
     task test_credits();
       int head;
@@ -1801,6 +1966,7 @@ module mre_tb;
 
       flow_order_held(402);
       flow_pairs(405, 403, 407);
+      flow_released(405, 403, 407);
 
       // Starved lanes stop at exactly CREDITS records outstanding
       probe_credits("starvation", 400, 24);
@@ -1877,6 +2043,10 @@ module mre_tb;
       logic [2:0] module_id;
       logic [7:0] east_mask[8];
       logic [7:0] west_mask[8];
+      bit acknowledged;
+      int pointers[$];
+      logic [51:0] bitmaps[$];
+      logic [11:0] encaps[$];
 
       random_config(module_id);
       build_groups(0, 16, module_id, 4, 6);
@@ -2002,6 +2172,69 @@ module mre_tb;
                        finished[looped[47:27]].accept_edge - released));
       check_counters("looped descriptor after the second core reset");
 
+      // A write acknowledged before a core reset, its request still high across the reset: reg_ack stays high
+      // until reg_req falls, and the write is made again once the reset has ended
+      raise_request(1'b1, MASK0 + 6, 32'h0000_3C5A, 200, acknowledged);
+      wait_cycles(4);
+      #(period_ns * 0.26);
+      core_rst_n = 1'b0;
+      wait_cycles(12);
+      #(period_ns * 0.52);
+      core_rst_n = 1'b1;
+      wait_cycles(12);
+      drop_request(MASK0 + 6, 200);
+      reg_expect(MASK0 + 6, 32'h0000_3C5A, "write held open across a core reset");
+
+      // TEST MODE
+      // With the synchronizers bypassed a domain leaves reset as its pin rises, so a reset pulse needs no clock
+      // edge, and a request held open across one is made at core_clk edge 3, two edges sooner than in functional
+      // mode
+      test_mode = 1'b1;
+      @(posedge core_clk);
+      #(period_ns * 0.3);
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      wait_cycles(6);
+      #(period_ns * 0.45);
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      wait_cycles(4);
+
+      // A list over all four banks, read back and walked
+      configure_plain(3'd3);
+      for (int i = 0; i < 8; i++) begin
+        pointers.push_back(allocate_entry(i % 4));
+        bitmaps.push_back(random_bitmap(1 + i % 4));
+        encaps.push_back(12'($urandom));
+      end
+      write_chain(pointers, bitmaps, encaps);
+      write_group(510, group_entry(8'h08, pointers[0], 3'd3));
+      foreach (pointers[i])
+        expect_table(1, pointers[i], "list written in test mode");
+      expect_table(0, 510, "group table written in test mode");
+      enable(1);
+      for (int i = 0; i < 2 * LANES; i++)
+        send(spread(510));
+      wait_idle();
+
+      // A write that sets CTRL.enable, held open across a reset pulse between two core_clk edges
+      enable(0);
+      enable_off = 0;
+      raise_request(1'b1, CTRL, 32'd1, 200, acknowledged);
+      wait_cycles(4);
+      @(posedge core_clk);
+      #(period_ns * 0.3);
+      core_rst_n = 1'b0;
+      #(period_ns * 0.4);
+      core_rst_n = 1'b1;
+      enable_off = 0;   // the write is made again
+      edge_of_rise(1'b0, 10, found);
+      if (found != 4)
+        fail($sformatf("test mode: qm_desc_ready rose at core_clk edge %0d after a reset pulse, expected 4", found));
+      drop_request(CTRL, 200);
+      enable_on = 1;
+      test_mode = 1'b0;
+
       // NO CHECK OF THE LIST CAPTURE RESET
       // The reset of a list bank's capture register (mre_list_bank, rdata) can't be seen at any output with
       // scan_en at 0. Without its reset the register loads DOUT at every edge, so it differs from the reset design
@@ -2012,6 +2245,19 @@ module mre_tb;
       // only under ret_valid (arrive, exp_from_return, ev_list_parity, ev_walk_limit). tbl_rdata reaches the
       // staging registers only on command_done, which needs tbl_req, also reset. All of these registers share
       // that rst_n, in test mode too.
+
+      // NO CHECK OF THE GROUP CAPTURE RESET
+      // The reset of the group table's capture registers (mre_group_lookup, captured) can't be seen at any
+      // output. A row's register loads through its clock gate only at the edge where capture_load moves a read of
+      // that row into the capture stage, which sets capture_valid and capture_row at the same edge. Its readers
+      // need capture_valid, which is reset: the work item is taken only under look_valid, and tbl_rdata reaches
+      // the staging registers only on command_done. So a value from before a reset is never read.
+
+      // NO CHECK OF THE WALK LIMIT FLAG RESET
+      // The reset of a walker's in_at_limit can't be seen at any output either. It is reloaded at every edge, in
+      // reset too, from ctx_count, which is reset, and it is read only with ret_valid (through arrive,
+      // exp_from_return and ev_walk_limit). ret_valid rises no sooner than four edges after a reset ends, since a
+      // list read must be requested, granted and returned first, and in_at_limit has been reloaded by then.
     endtask
 
     // CFG RESET

@@ -233,7 +233,21 @@ well, which must fail it.
 - The mask rounds' routes spend a third of their time in antenna rounds
   (22 and then 3 nets in r21's round 1), which lengthens the 120 MHz
   revision's branch of a clean run.
-- Mutant draws other than sign-off's (seeds 5 and 8) leave survivors in
-  release 1.0's logic (walker request masks, synchronizer and capture
-  resets, register port, dispatch flow match) below the overall bar; sign-off's
-  own draw passes. No test was added for them.
+- Mutant draws other than sign-off's now pass as well, after the bench gained
+  cases for their survivors: seed 5 catches 27 of 30 (23 before) and 19 of
+  20 in control logic, seed 8 27 of 30 (24 before) and 17 of 20, and
+  sign-off's own draw still 29 of 30 and 20 of 20. The remaining survivors
+  either can't change an output (the resets of the list and group capture
+  registers and of a walker's walk limit flag, and the clock edge of a
+  context's walk position; arguments in tb/mre_tb.sv beside the related
+  checks) or change only what the specification leaves free or rules out:
+  the order in which a lane serves its contexts, the answer to a request
+  raised while reg_ack is still high, and STATUS.drain clearing sooner for a lookup made at the very edge
+  at which the drain moves on from an earlier group write to a later one.
+- After a further group-table write while STATUS.drain is set, the bit also
+  waits for descriptors looked up after that write, until every descriptor
+  looked up before the first write has ended. The specification (Updates and
+  drain) lets it wait only for those looked up before the later write, so a
+  walk looked up in between that stalls on credit keeps the bit set longer
+  than stated. This was seen in a simulation outside the bench, which has no
+  case for it; neither the RTL nor the specification is changed.
