@@ -78,6 +78,13 @@ signoff_mre_r120_mask: mre_r120_mask_build
 	signoff run signoff/mre_r120_mask.toml -j 10 --record || status=1; \
 	$(call step_end,signoff_mre_r120_mask)
 
+# KNOWN MISS
+# STATUS.drain after two group writes with a later walk held (README, Open).
+# Release 1.0's and 1.1's RTL fail it, so neither make ci nor make signoff runs it.
+.PHONY: drain_case
+drain_case:
+	tests/drain/run.sh build/drain
+
 # OWN CHECKS
 # The base's; the four-state and latency benches read release 1.0's RTL.
 checks_base: base_build

@@ -1458,6 +1458,67 @@ module mre_tb;
       wait_idle();
     endtask
 
+    // A walk looked up before two group writes and a walk looked up after both, each stalled on its own lane.
+    // Only the first may hold drain, so STATUS reads 0 eight cycles after its last record. Release 1.0's RTL keeps
+    // drain set until the later walk ends too, so this run fails on it and stays out of the sign-off list.
+    task test_drain_later_lookup();
+      logic [47:0] walk;
+      logic [47:0] later;
+      int head;
+      int lane;
+      int later_lane;
+      int waited;
+
+      configure_plain(3'd0);
+      build_list(2, 20, 20, PORTS, head);
+      write_group(320, group_entry(8'h01, head, 3'd0));
+      write_group(321, group_entry(8'h01, head, 3'd0));
+      write_group(322, group_entry(8'h01, head, 3'd0));
+      enable(1);
+      drain_wait_clear("before the walks");
+
+      credit_hold = '1;
+      walk = spread(320);
+      send(walk);
+      wait_cycles(60);
+      if (!inflight.exists(walk[47:27])) begin
+        fail("the first walk did not stall");
+        credit_hold = '0;
+        wait_idle();
+        return;
+      end
+      lane = inflight[walk[47:27]].lane;
+      write_group(321, model.group_table[321]);
+      write_group(322, model.group_table[322]);
+
+      // Later descriptors until one stalls outside the first walk's lane
+      later_lane = lane;
+      for (int i = 0; i < 12 && later_lane == lane; i++) begin
+        later = spread(320);
+        send(later);
+        wait_cycles(40);
+        if (inflight.exists(later[47:27]))
+          later_lane = inflight[later[47:27]].lane;
+      end
+      if (later_lane == lane) begin
+        fail("no later walk stalled outside the first walk's lane");
+      end else begin
+        drain_expect(1'b1, "drain with the first walk held");
+        credit_hold[lane] = 1'b0;
+        waited = 0;
+        while (inflight.exists(walk[47:27]) && waited < 400) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (inflight.exists(walk[47:27]))
+          fail("the first walk did not end after its credits came back");
+        wait_cycles(8);
+        drain_expect(1'b0, "drain 8 cycles after the last record of the only walk looked up before the writes");
+      end
+      credit_hold = '0;
+      wait_idle();
+    endtask
+
     task test_updates();
       int old_head;
       int new_head;
@@ -2559,6 +2620,7 @@ module mre_tb;
       "core_reset": suite.test_core_reset();
       "cfg_reset": suite.test_cfg_reset();
       "workload": suite.test_workload();
+      "drain_later_lookup": suite.test_drain_later_lookup();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

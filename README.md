@@ -244,10 +244,18 @@ well, which must fail it.
   the order in which a lane serves its contexts, the answer to a request
   raised while reg_ack is still high, and STATUS.drain clearing sooner for a lookup made at the very edge
   at which the drain moves on from an earlier group write to a later one.
-- After a further group-table write while STATUS.drain is set, the bit also
-  waits for descriptors looked up after that write, until every descriptor
-  looked up before the first write has ended. The specification (Updates and
-  drain) lets it wait only for those looked up before the later write, so a
-  walk looked up in between that stalls on credit keeps the bit set longer
-  than stated. This was seen in a simulation outside the bench, which has no
-  case for it; neither the RTL nor the specification is changed.
+- `make drain_case` fails (tests/drain/run.sh, bench run
+  `drain_later_lookup`): after a further group-table write while
+  STATUS.drain is set, the bit waits first for the walks looked up before
+  the first write and then for every walk looked up until those have
+  ended, walks looked up after the later write among them. The
+  specification (Updates and drain) lets it wait only for walks looked up
+  before the later write, so a later walk stalled on credit keeps the bit
+  set for as long as the stall lasts (STATUS still reads 1 eight cycles
+  after the last record of the only earlier walk). The bit never clears
+  early, so freeing old entries stays safe, but software can wait longer
+  than the specification states. The group lookup's single generation bit
+  cannot tell the two writes apart, so a fix needs an RTL change in a later
+  release (for example a count of walks per write) or a specification that
+  states the longer wait; release 1.0 and 1.1 are frozen and unchanged.
+  The run is not in the sign-off bench list or in `make ci`.
