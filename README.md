@@ -258,4 +258,5 @@ well, which must fail it.
   cannot tell the two writes apart, so a fix needs an RTL change in a later
   release (for example a count of walks per write) or a specification that
   states the longer wait; release 1.0 and 1.1 are frozen and unchanged.
-  The run is not in the sign-off bench list or in `make ci`.
+  The run is not in the sign-off bench list or in `make ci`; the miss
+  stands in signoff/pending as `drain_case`.
