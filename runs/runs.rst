@@ -251,3 +251,12 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 0
      - DRC, LVS and antennas clean
      - 1.23% of the budget (557 added, 21 resized, 9 moved)
+   * - r27-clean-1.1-stopped
+     - af31439 (``make signoff``, empty folder)
+     - release 1.0's base rebuilt (sha256 as r19) in 3 h 03 min; stopped by the machine's shutdown in the 120 MHz rounds and the base's mask round 1
+     - as r19
+     - 0
+     - as r19
+     - 0
+     - not reached
+     - as r19
