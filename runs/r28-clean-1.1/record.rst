@@ -25,7 +25,11 @@ Steps (``build/steps.log`` and the databases' times)::
         round 2, routed   to 15:11:45
     checks_mre_mask       15:14:24 to 15:15:28   passed
     signoff_mre_mask      from 15:14:24 (-j 5)
-    mre_r120_mask_build   from 15:05:15
+    mre_r120_mask_build   15:05:15 to 15:55:58   51 min
+        round 1, routed   to 15:28:22
+        round 2, routed   to 15:52:29
+    checks_mre_r120_mask  15:55:58 to 15:57:22   passed
+    signoff_mre_r120_mask from 15:55:58 (-j 10)
 
 The same stages took about twice as long in r24 and r27 (the base 3 h 40
 min and 3 h 03 min); the inputs and thread counts are the same, and the
@@ -40,3 +44,8 @@ The base's mask ECO wrote round 1's database byte-equal to r21's and r24's
 (``6_mask1.odb``, ``ddf538229436...``), round 2's placement byte-equal to
 r26's (``0d7dc72d5076...``), and a final database byte-equal to r26's and
 r24's (``2e2195920a84...``).
+
+The 120 MHz revision's mask ECO wrote round 1's database byte-equal to
+r25's (``681e7cb6c0a0...``), round 2's placement byte-equal to r25's
+(``a4c09362dced...``), and a final database byte-equal to r25's and r24's
+(``7b2b585943b7...``).
