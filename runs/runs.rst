@@ -260,3 +260,12 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 0
      - not reached
      - as r19
+   * - r28-clean-1.1
+     - 5149853 (``make signoff``, empty folder, 3 h 55 min)
+     - release 1.0 rebuilt bit for bit; both mask revisions byte-equal to r26's and r25's; SIGNOFF PASS mre-mask: 30 passed and SIGNOFF PASS mre-r120-mask: 30 passed, recorded; own checks of all four passed
+     - +0.117 (8.70) / +0.247 (8.33)
+     - 0
+     - +0.049 / +0.045 (fast)
+     - 0
+     - DRC, LVS and antennas clean
+     - 1.23% / 2.39% of the budget
