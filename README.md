@@ -14,50 +14,32 @@ Release 1.1 adds an egress port mask (`PORT_DISABLE0` at 0x030 and
 enqueued. It is a functional ECO on both routed revisions of release 1.0:
 `mre-mask` on the 115 MHz base and `mre-r120-mask` on the 120 MHz revision.
 
-![Routed 120 MHz revision with the port mask, run r25](runs/r25-r120-mask/layout.png)
+![Routed 120 MHz revision with the port mask, clean run r28](runs/r28-clean-1.1/layout_mre_r120_mask.png)
 
 ## Release 1.1
 
 | revision | period | sign-off | run |
 | --- | --- | --- | --- |
-| `mre-r120-mask` | 8.33 ns | **SIGNOFF PASS mre-r120-mask: 30 passed**, recorded | r25 |
-| `mre-mask` | 8.70 ns | **SIGNOFF PASS mre-mask: 30 passed**, recorded | r26 |
+| `mre-r120-mask` | 8.33 ns | **SIGNOFF PASS mre-r120-mask: 30 passed**, recorded | r28 (clean run), r25 |
+| `mre-mask` | 8.70 ns | **SIGNOFF PASS mre-mask: 30 passed**, recorded | r28 (clean run), r26 |
 
-- `mre-r120-mask` was built by `make -f flow/Makefile mre_r120_mask` at
-  afe0162 (its round 1 at fae2dcd, whose inputs to it are equal) on a copy
-  of r22's build of release 1.0, whose 120 MHz final database has release
-  1.0's sha256, and signed off with `signoff run signoff/mre_r120_mask.toml
-  -j 5 --record` on the result (sign-off 1.6d; final database sha256
-  `7b2b585943b7...`). Its own checks (scan shift of all eight chains, the
-  frozen macros and grid, the clock report) pass.
-- `mre-mask` was built by `make -f flow/Makefile mre_mask` at afe0162
-  (round 2 onwards; round 1 is r21's, whose inputs are unchanged) on r22's
-  base, and signed off with `signoff run signoff/mre_mask.toml -j 5
-  --record` (final database sha256 `2e2195920a84...`). Its own checks pass.
-  Its first sign-off (r23, on r21's round 2) failed one capacitance item, a
-  central register's output at 303 fF against 300; afe0162 makes every
-  central register the 2 size in the repair rounds.
-- The one clean `make signoff` of release 1.1 (r24) began at fae2dcd at
-  13:15:49Z from an empty build folder. At 15:41:50Z, while the base's
-  route stage ran, its checkout was moved to afe0162, whose only change is
-  the mask's round 2 script, which no stage had read yet (r23 found the
-  reason). It rebuilt release 1.0's base bit for bit (sha256
-  `687e3868a668...`) in 3 h 40 min and the 120 MHz revision bit for bit
-  (`release_1_0` passed at 18:45:05Z), and their own checks passed. It
-  built `mre-mask` to a final database byte-equal to r26's, its own checks
-  passed, and its own recorded sign-off ended at 20:31:11Z with
-  `SIGNOFF PASS mre-mask: 30 passed`. It built `mre-r120-mask` to a final
-  database byte-equal to r25's (sha256 `7b2b585943b7...`, written at
-  20:31:46Z), so r25's sign-off stands for it, as release 1.0's sign-off
-  stands for its rebuilt databases, and its own checks passed; but r24's
-  own sign-off of `mre-r120-mask`, started at 20:32:59Z at ten cores, had
-  not ended when the session did. The chain of dependent steps (base 3 h 40 min, the 120
-  MHz rounds 1 h 49 min, the mask rounds on them 1 h 47 min, the sign-off
-  about 1 h 30 min, with other runs beside it) is longer than a session
-  here, so SIGNOFF PASS for `mre-r120-mask` from that one run is not
-  reached.
-- `signoff run --release` has not been run on the release 1.1
-  configurations.
+- Release 1.1 was built and signed off by one clean `make signoff` (r28):
+  a fresh clone of 5149853 with an empty build folder, started at
+  12:44:21Z and ended at 16:39:14Z with exit status 0 after 3 h 55 min,
+  nothing else heavy beside it. It rebuilt release 1.0's base (1 h 34 min)
+  and 120 MHz revision (47 min) bit for bit (`release_1_0` passed: sha256
+  `687e3868a668...` and `d1094034cabc...`), ran the mask ECO on each (56
+  and 51 min) to final databases byte-equal to r26's (`2e2195920a84...`)
+  and r25's (`7b2b585943b7...`), passed the own checks of all four
+  revisions, and ended with `SIGNOFF PASS mre-mask: 30 passed` and
+  `SIGNOFF PASS mre-r120-mask: 30 passed` (sign-off 1.6d, `--record`;
+  runs/signoff.csv came out unchanged). Stage times and figures are in
+  runs/r28-clean-1.1.
+- r25 and r26 are the trial runs that first signed off the same two
+  databases (r25 on the 120 MHz revision, r26 on the base after r23's
+  capacitance miss, which made every central register the 2 size). The
+  earlier clean runs r24 and r27 ended with their sessions before the last
+  sign-off.
 
 Release 1.0 (`mre` and `mre-r120`, commit 31152d2, signed off by r19) stays
 buildable and signed off: `make signoff_1_0` builds and signs it off alone,
@@ -69,12 +51,13 @@ timing of the whole block; there is no partition to time across.
 
 ## Targets and results
 
-Figures for `mre-r120-mask` come from r25's recorded sign-off (sign-off
-1.6d, runs/signoff.csv), for `mre-mask` from r26's recorded sign-off, unless another
-source is named. Timing is at the slow corner with 5% derates unless
+Figures for both revisions come from the clean run r28's recorded
+sign-offs (sign-off 1.6d, runs/signoff.csv, whose rows r25 and r26 first
+wrote with the same values on the same databases), unless another source is
+named. Timing is at the slow corner with 5% derates unless
 stated.
 
-| target | specification | `mre-mask` (8.70 ns) | `mre-r120-mask` (8.33 ns, r25) |
+| target | specification | `mre-mask` (8.70 ns) | `mre-r120-mask` (8.33 ns) |
 | --- | --- | --- | --- |
 | core_clk setup, func | 8.70 ns (mre-mask), 8.33 ns (mre-r120-mask) | +0.117 ns slow, +3.423 typical, +4.500 fast | +0.247 ns slow, +3.273 typical, +4.130 fast |
 | setup, shift and capture | 40 ns | +0.988 ns slow | +0.986 ns slow |
@@ -91,7 +74,7 @@ stated.
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met (worst 256 fF against 300) | met |
 | clock pin slew | 150 ps at the typical corner | met (104 ps) | met (104 ps) |
 | scan | eight chains flushed at 25 MHz, new flops never in chain 7 | all eight pass (`make scan_sim_mre_mask`), new flops in chains 5 and 6 | all eight pass (`make scan_sim_mre_r120_mask`), new flops in chains 5 and 6 |
-| coverage, mutants | sign-off's bars | 99.75% lines, 99.0% branches; mutants 29 of 30, control 20 of 20 | 99.75% lines, 99.0% branches; mutants 29 of 30, control 20 of 20 |
+| coverage, mutants | sign-off's bars | 99.75% lines, 99.34% branches; mutants 29 of 30, control 20 of 20 | 99.75% lines, 99.34% branches; mutants 29 of 30, control 20 of 20 |
 | CI | about 20 minutes | 12 passed, 0 failed in 22.7 minutes at 3028a11 (fresh clone, `.ci/run`, empty HOME) beside r27's route stage; 10 passed in 12.4 minutes at 64f2b35 on an idle machine, before the patched tree and the mixed-clock case were added | |
 
 ## Use
@@ -138,14 +121,16 @@ builds and signs off release 1.0 alone. Only the command's `SIGNOFF PASS`
 signs a revision off. The final sign-off step runs at ten cores, the base's
 mask sign-off at five beside build steps.
 
-Measured here (15 cores, with other runs beside each): from an empty
-folder to the base's views 3 h 40 min (r24) and 3 h 43 min (r22); the 120
-MHz rounds and their views 1 h 49 min (r24); the mask rounds, finish and
-views 2 h 10 min on the base and 1 h 47 min on the 120 MHz revision (r24,
-to the final database); a sign-off 1 h 28 min to 1 h 55 min at four or
-five cores, most of it the design rule check. The dependent chain to
-`mre-r120-mask`'s sign-off is therefore about eight and a half hours, longer
-than a session here; r24 did not end inside its session.
+Measured in r28 (15 cores, nothing else heavy beside it): from an empty
+folder to the base's views 1 h 34 min (placement 11 min, route 55 min, eco
+24 min); the 120 MHz rounds and their views 47 min; the mask ECO 56 min on
+the base and 51 min on the 120 MHz revision; the sign-offs 40 min at five
+cores and 43 min at ten, the design rule check the longest item; 3 h 55 min
+in all. The same steps took about twice as long in r24 (3 h 40 min to the
+base's views, with trial runs beside it) and r27 (3 h 03 min), for the same
+byte-equal databases; the machine under each session is the likely cause,
+not measured. At r24's pace the chain is about eight and a half hours,
+longer than a session, which is why r24 and r27 did not end.
 
 ## Own checks
 
@@ -180,15 +165,14 @@ well, which must fail it.
 
 ## Open
 
-- Release 1.1's one clean `make signoff` (r24) did not end inside the
-  session: it passed `mre-mask`'s sign-off and built `mre-r120-mask` byte
-  for byte as r25 (signed off), but its own sign-off of `mre-r120-mask`
-  did not end. Its checkout was also moved once, before any mask stage ran
-  (Release 1.1). Shortening the
-  chain needs a change of method, not of settings: a second mask round only
-  where the first round's routed extraction fails (R5 asks for rounds until
-  it passes, and on the 120 MHz revision r25's round 1 routed at +0.109
-  ns with no slew or capacitance violation on the flow's extraction).
+- The clean run fits a session only on a machine at r28's pace (3 h 55
+  min); at r24's it takes about eight and a half hours and did not end
+  (r24, r27). Shortening the chain needs a change of method, not of
+  settings: a second mask round only where the first round's routed
+  extraction fails (R5 asks for rounds until it passes; on the 120 MHz
+  revision r25's round 1 routed at +0.109 ns with no slew or capacitance
+  violation on the flow's extraction, while on the base the round 2 size
+  of the central registers is what keeps sign-off's capacitance bar, r23).
 - `signoff run --release` has not been run on the release 1.1
   configurations.
 - The routes after the revision's rounds draw only the changed nets, but the
@@ -211,7 +195,7 @@ well, which must fail it.
 - One mutant survives: a lost reset on a list bank's capture register, which
   no output can show (argument in tb/mre_tb.sv beside the reset release
   checks). The same survivor stands in both release 1.1 sign-offs (r25,
-  r26: 29 of 30).
+  r26 and r28: 29 of 30).
 - The SRAMs' fast Liberty is at -55 C while the standard cells' fast corner is
   -40 C; the flow and sign-off use the -55 C view at the fast corner.
 - Sign-off times the cells with the platform's Liberty (revision 0.1.3). The
@@ -225,11 +209,11 @@ well, which must fail it.
 - Release 1.0 has no single `make signoff_1_0` run with both sign-offs
   from an empty folder at its release commit: r19's stages ran across
   commits (runs/r19-clean-chain), and r22 was stopped by the end of its
-  session during the 120 MHz sign-off. r22 and r24 each rebuilt both final
+  session during the 120 MHz sign-off. r22, r24 and r28 each rebuilt both final
   databases from an empty folder in one run with r19's sha256, so r19's
   sign-off stands for them. Runs repeat exactly at the pinned thread count
-  (r18, r19, r22 and r24 gave byte-equal final databases; r24's mask rounds
-  on the base gave r21's and r26's databases byte for byte).
+  (r18, r19, r22, r24 and r28 gave byte-equal final databases; r24's and
+  r28's mask rounds gave r21's, r25's and r26's databases byte for byte).
 - The mask rounds' routes spend a third of their time in antenna rounds
   (22 and then 3 nets in r21's round 1), which lengthens the 120 MHz
   revision's branch of a clean run.
