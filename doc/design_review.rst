@@ -144,10 +144,13 @@ slack, and on that database every gate took the returned bit. The paths
 from the central register into the walkers then had +1.58 ns of setup slack
 at the slow corner, so no walker needed a copy of the mask.
 
-The runs that cover R3 and R5 so far: r21 (base, two rounds), r23 (its
+The runs that cover R3 and R5: r21 (base, two rounds), r23 (its
 sign-off failed one capacitance item: a central register's output at
 303 fF against 300, left at the limit after round 2's route; repair rounds
 now make every central register the 2 size), r25 (120 MHz revision, two
 rounds, SIGNOFF PASS with 2.39% of the budget counted from the base) and
-r26 (base, two rounds with afe0162's round 2). r24, the one clean run
-of release 1.1, had not ended when this was written.
+r26 (base, two rounds with afe0162's round 2), and r28, the one clean run
+of release 1.1 (``make signoff`` from an empty build folder at 5149853),
+which built both revisions byte-equal to r25's and r26's and ended with
+SIGNOFF PASS for both. r24 and r27, earlier clean runs, ended with their
+sessions before the last sign-off.
