@@ -93,3 +93,22 @@ supplies.
 ``layout_mre_mask.png`` and ``layout_mre_r120_mask.png`` are the two final
 databases of this run; each is byte-equal to the picture of r26 and r25, as
 the databases are.
+
+Release bars
+------------
+
+After the run, in the same clone and on the same databases,
+``signoff run signoff/mre_mask.toml --release -j 7 --out build/rel/mre-mask``
+and the same for ``signoff/mre_r120_mask.toml``, side by side (16:40Z to
+16:57Z)::
+
+    SIGNOFF PASS mre-mask: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS mre-r120-mask: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` passed with 19 of 19 items: every recorded figure of
+runs/signoff.csv was measured again within its tolerance. The release runs'
+design rule check noted that the kit's extra rules were not run ("this is a
+release of over 10,000 cells"), and the recorded runs' that density was not
+checked; neither was run by the project either. The project's own open row
+``drain_case`` (signoff/pending, README Open) is not a sign-off check and
+did not enter either verdict; it stays open.

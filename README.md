@@ -173,8 +173,14 @@ well, which must fail it.
   revision r25's round 1 routed at +0.109 ns with no slew or capacitance
   violation on the flow's extraction, while on the base the round 2 size
   of the central registers is what keeps sign-off's capacitance bar, r23).
-- `signoff run --release` has not been run on the release 1.1
-  configurations.
+- `signoff run --release` printed `SIGNOFF PASS mre-mask: 31 passed` and
+  `SIGNOFF PASS mre-r120-mask: 31 passed` on r28's databases (record
+  compared, 19 of 19 figures). Its design rule check did not run the kit's
+  extra rules (the command leaves them out for a design of over 10,000
+  cells), and the recorded runs did not check density; the project has no
+  check of either. The known miss `drain_case` below is the project's own
+  open row and is not part of either verdict, so release 1.1 is not free of
+  open items.
 - The routes after the revision's rounds draw only the changed nets, but the
   router still redraws some unchanged ones: in rounds 1 to 3 one path of the
   same cone lost 0.2 to 0.3 ns on a weak buffer whose long net took 0.06 to
