@@ -75,7 +75,7 @@ stated.
 | clock pin slew | 150 ps at the typical corner | met (104 ps) | met (104 ps) |
 | scan | eight chains flushed at 25 MHz, new flops never in chain 7 | all eight pass (`make scan_sim_mre_mask`), new flops in chains 5 and 6 | all eight pass (`make scan_sim_mre_r120_mask`), new flops in chains 5 and 6 |
 | coverage, mutants | sign-off's bars | 99.75% lines, 99.34% branches; mutants 29 of 30, control 20 of 20 | 99.75% lines, 99.34% branches; mutants 29 of 30, control 20 of 20 |
-| CI | about 20 minutes | 12 passed, 0 failed in 22.7 minutes at 3028a11 (fresh clone, `.ci/run`, empty HOME) beside r27's route stage; 10 passed in 12.4 minutes at 64f2b35 on an idle machine, before the patched tree and the mixed-clock case were added | |
+| CI | about 20 minutes | 12 passed, 0 failed in 17.5 minutes at 041bae9 (fresh clone, `.ci/run`, empty HOME, nothing else running); 22.7 minutes at 3028a11 beside r27's route stage; 10 passed in 12.4 minutes at 64f2b35 on an idle machine, before the patched tree and the mixed-clock case were added | |
 
 ## Use
 
@@ -91,10 +91,10 @@ the four-state check, the latency cases and
 1.1's patched tree beside the flow through placement (`make place`), then
 `signoff run --early` on the placed database, the size check, the floorplan
 check and the scan shift simulation, each own check with its failing case,
-and ends with a line `N passed, N failed`. It took
-12.4 minutes in a fresh clone at 64f2b35 on an otherwise idle machine,
-nearly all of it placement, and 22.7 minutes at 3028a11 with r27's route
-stage beside it (12 passed, 0 failed).
+and ends with a line `N passed, N failed`. It took 17.5 minutes in a
+fresh clone at 041bae9 on an otherwise idle machine (12 passed, 0 failed),
+most of it placement, and 22.7 minutes at 3028a11 with r27's route stage
+beside it.
 
 Flow stages: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make route`, `make eco`, `make finish`, `make views`;
