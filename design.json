@@ -67,7 +67,9 @@
       "+test=credits",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=port_mask",
+      "+test=mask_reset"
     ]
   },
   "spec": "doc/interface.rst",

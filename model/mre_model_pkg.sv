@@ -7,6 +7,8 @@ package mre_model_pkg;
   localparam int PORTS = 52;
   localparam int WALK_LIMIT = 2048;
   localparam logic [5:0] RELEASE_PORT = 6'd63;
+  localparam int STACK_COPY = -1;     // walk position of a stack copy
+  localparam int RELEASE = -2;        // walk position of a release record
 
   // ERROR COUNTERS
   typedef enum int {
@@ -75,17 +77,39 @@ package mre_model_pkg;
   // PREDICTION
   class mre_prediction;
     logic [39:0] records[$];
-    int positions[$];    // walk position of a local copy, -1 for stack and release records
+    int positions[$];    // walk position of a local copy, STACK_COPY or RELEASE
     error_kind_t error;
     bit unwritten;       // an entry was used that the bench never wrote
     int group_choice;    // 0 old group entry, 1 pending one, -1 either
     int list_choice;
+    int group_read;      // the table values this prediction was made from
+    int list_read;
+
+    // Port mask choice: walk positions below mask_either may take the mask before the latest write, those in
+    // old_positions do, and mask_choices lists the ones where that changes the entry's copies.
+    int mask_either;
+    int old_positions[$];
+    int mask_choices[$];
+    int decided_through; // last walk position whose records have been seen
 
     function new();
       error = ERR_NONE;
       unwritten = 0;
       group_choice = 0;
       list_choice = 0;
+      group_read = 0;
+      list_read = 0;
+      mask_either = 0;
+      decided_through = -1;
+    endfunction
+
+    function bit same_choice(mre_prediction other);
+      if (decided_through != other.decided_through || old_positions.size() != other.old_positions.size())
+        return 0;
+      foreach (old_positions[i])
+        if (old_positions[i] != other.old_positions[i])
+          return 0;
+      return same(other);
     endfunction
 
     function bit same(mre_prediction other);
@@ -105,6 +129,8 @@ package mre_model_pkg;
     logic [5:0] west_port;
     logic [7:0] east_mask[8];
     logic [7:0] west_mask[8];
+    logic [51:0] port_disable;       // PORT_DISABLE1 and PORT_DISABLE0, bit p for port p
+    logic [51:0] port_disable_old;   // the mask before the latest write
     logic [127:0] group_table[int];
     logic [127:0] list_table[int];
 
@@ -132,11 +158,20 @@ package mre_model_pkg;
         east_mask[s] = '0;
         west_mask[s] = '0;
       end
+      port_disable = '0;
+      port_disable_old = '0;
     endfunction
 
-    // Predicts every outcome that the tables allow, at most four when writes are pending.
-    function void predict_all(logic [47:0] descriptor, ref mre_prediction outcomes[$]);
+    function void write_port_disable(logic [51:0] value);
+      port_disable_old = port_disable;
+      port_disable = value;
+    endfunction
+
+    // Predicts every outcome that the tables allow, at most four when writes are pending. Each takes the new port
+    // mask on every entry; the bench branches to the old one entry by entry as records arrive.
+    function void predict_all(logic [47:0] descriptor, ref mre_prediction outcomes[$], input int mask_either = 0);
       mre_prediction candidate;
+      int none[$];
       outcomes.delete();
       for (int group_choice = 0; group_choice < 2; group_choice++)
         for (int list_choice = 0; list_choice < 2; list_choice++) begin
@@ -144,17 +179,19 @@ package mre_model_pkg;
             continue;
           if (list_choice == 1 && list_other.size() == 0)
             continue;
-          candidate = predict(descriptor, group_choice, list_choice);
+          candidate = predict(descriptor, group_choice, list_choice, mask_either, none);
           candidate.group_choice = group_choice;
           candidate.list_choice = list_choice;
           merge(outcomes, candidate);
         end
     endfunction
 
-    // Outcomes that the records cannot tell apart are kept once, with their choice marked unknown.
+    // Outcomes that the records cannot tell apart are kept once, with their choice marked unknown. With a choice
+    // of port mask left, table values that agree under the new mask can differ under the old one, so all are kept.
     function void merge(ref mre_prediction outcomes[$], input mre_prediction candidate);
       foreach (outcomes[i])
-        if (outcomes[i].same(candidate)) begin
+        if (candidate.mask_choices.size() == 0 && outcomes[i].mask_choices.size() == 0
+            && outcomes[i].same(candidate)) begin
           if (outcomes[i].group_choice != candidate.group_choice)
             outcomes[i].group_choice = -1;
           if (outcomes[i].list_choice != candidate.list_choice)
@@ -184,7 +221,8 @@ package mre_model_pkg;
       return list_table[index];
     endfunction
 
-    function mre_prediction predict(logic [47:0] descriptor, int group_choice, int list_choice);
+    function mre_prediction predict(logic [47:0] descriptor, int group_choice, int list_choice, int mask_either,
+                                    int old_positions[$]);
       mre_prediction result;
       logic [20:0] handle;
       logic [9:0] group;
@@ -202,6 +240,10 @@ package mre_model_pkg;
       logic flagged;
 
       result = new();
+      result.group_read = group_choice;
+      result.list_read = list_choice;
+      result.mask_either = mask_either;
+      result.old_positions = old_positions;
       handle = descriptor[47:27];
       group = descriptor[26:17];
       source = descriptor[16:14];
@@ -215,7 +257,7 @@ package mre_model_pkg;
       // Loop guard, taken before the group entry is read, so it holds for an entry never written
       if ((from_east || from_west) && source == module_id) begin
         result.error = ERR_LOOP;
-        add(result, make_record(handle, RELEASE_PORT, '0, 1'b1), -1);
+        add(result, make_record(handle, RELEASE_PORT, '0, 1'b1), RELEASE);
         return result;
       end
 
@@ -224,7 +266,7 @@ package mre_model_pkg;
 
       if (!parity_ok(entry)) begin
         result.error = ERR_GROUP_PARITY;
-        add(result, make_record(handle, RELEASE_PORT, '0, 1'b1), -1);
+        add(result, make_record(handle, RELEASE_PORT, '0, 1'b1), RELEASE);
         return result;
       end
 
@@ -249,30 +291,31 @@ package mre_model_pkg;
 
       // Stack copies
       if (east_bitmap != 0)
-        add(result, make_record(handle, east_port, {4'd0, east_bitmap}, 1'b0), -1);
+        add(result, make_record(handle, east_port, {4'd0, east_bitmap}, 1'b0), STACK_COPY);
       if (west_bitmap != 0)
-        add(result, make_record(handle, west_port, {4'd0, west_bitmap}, 1'b0), -1);
+        add(result, make_record(handle, west_port, {4'd0, west_bitmap}, 1'b0), STACK_COPY);
 
       // Local walk
       if (walk)
         flagged = walk_list(result, handle, group_head(entry, module_id), !(from_east || from_west), src_port,
-                            list_choice);
+                            list_choice, mask_either, old_positions);
       else if (result.records.size() != 0)
         flagged = 1;
 
       if (flagged)
         result.records[result.records.size() - 1][0] = 1'b1;
       else
-        add(result, make_record(handle, RELEASE_PORT, '0, 1'b1), -1);
+        add(result, make_record(handle, RELEASE_PORT, '0, 1'b1), RELEASE);
       return result;
     endfunction
 
     // Returns 1 when the final copy of the end entry can carry last.
     function bit walk_list(mre_prediction result, logic [20:0] handle, logic [10:0] head, logic suppress,
-                           logic [5:0] src_port, int list_choice);
+                           logic [5:0] src_port, int list_choice, int mask_either, int old_positions[$]);
       logic [10:0] pointer;
       logic [127:0] entry;
       logic [51:0] bitmap;
+      int found[$];
       pointer = head;
       for (int position = 0; position < WALK_LIMIT; position++) begin
         entry = read_list(pointer, list_choice, result);
@@ -284,6 +327,16 @@ package mre_model_pkg;
         bitmap = entry[51:0];
         if (suppress && src_port < PORTS)
           bitmap[src_port] = 1'b0;
+
+        // Port mask, one of the two for the whole entry
+        if (position < mask_either && (bitmap & ~port_disable) != (bitmap & ~port_disable_old))
+          result.mask_choices.push_back(position);
+        found = old_positions.find_first_index(p) with (p == position);
+        if (found.size() != 0)
+          bitmap &= ~port_disable_old;
+        else
+          bitmap &= ~port_disable;
+
         for (int port = 0; port < PORTS; port++)
           if (bitmap[port])
             add(result, make_record(handle, 6'(port), entry[75:64], 1'b0), position);

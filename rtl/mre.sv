@@ -48,6 +48,7 @@ module mre #(
   logic [5:0]  cfg_west_port;
   logic [63:0] cfg_east_mask;
   logic [63:0] cfg_west_mask;
+  logic [PORTS-1:0] port_disable;
 
   // REGISTER CROSSING
   logic        request;
@@ -178,6 +179,7 @@ module mre #(
     .cfg_west_port   (cfg_west_port),
     .cfg_east_mask   (cfg_east_mask),
     .cfg_west_mask   (cfg_west_mask),
+    .port_disable    (port_disable),
     .tbl_req         (tbl_req),
     .tbl_list        (tbl_list),
     .tbl_read        (tbl_read),
@@ -312,6 +314,7 @@ module mre #(
       .req_grant      (req_grant[l]),
       .ret_valid      (ret_valid[l]),
       .ret_data       (ret_data[l]),
+      .port_disable   (port_disable),
       .rec_valid      (rec_valid[l]),
       .rec_data       (rec_data[l]),
       .rec_ready      (rec_ready[l]),

@@ -21,6 +21,7 @@ module mre_reg_core #(
   output logic [5:0]         cfg_west_port,
   output logic [63:0]        cfg_east_mask,
   output logic [63:0]        cfg_west_mask,
+  output logic [mre_pkg::PORTS-1:0] port_disable,
 
   // TABLE COMMANDS
   output logic               tbl_req,
@@ -49,6 +50,8 @@ module mre_reg_core #(
   localparam logic [9:0] ADDR_COMMAND = 10'h008;
   localparam logic [9:0] ADDR_MASK = 10'h010;
   localparam logic [9:0] ADDR_ERROR = 10'h020;
+  localparam logic [9:0] ADDR_PORT_DISABLE0 = 10'h030;
+  localparam logic [9:0] ADDR_PORT_DISABLE1 = 10'h031;
 
   localparam int ERRORS = 5;
   localparam int ERR_GROUP_PARITY = 0;
@@ -71,6 +74,8 @@ module mre_reg_core #(
   logic parity_low;
   logic parity_high;
   logic [15:0] error_count [ERRORS];
+  logic [31:0] disable_low;   // ports 31 to 0
+  logic [19:0] disable_high;  // ports 51 to 32
 
   logic [31:0] read_value;
 
@@ -146,6 +151,12 @@ module mre_reg_core #(
         read_value[15:0] = error_count[e];
       end
     end
+    if (held_addr == ADDR_PORT_DISABLE0) begin
+      read_value = disable_low;
+    end
+    if (held_addr == ADDR_PORT_DISABLE1) begin
+      read_value[19:0] = disable_high;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,6 +205,23 @@ module mre_reg_core #(
     assign cfg_east_mask[8*s +: 8] = mask_east[s];
     assign cfg_west_mask[8*s +: 8] = mask_west[s];
   end
+
+  // PORT MASK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      disable_low <= 32'd0;
+      disable_high <= 20'd0;
+    end else if (write_start) begin
+      if (held_addr == ADDR_PORT_DISABLE0) begin
+        disable_low <= held_wdata;
+      end
+      if (held_addr == ADDR_PORT_DISABLE1) begin
+        disable_high <= held_wdata[19:0];
+      end
+    end
+  end
+
+  assign port_disable = {disable_high, disable_low};
 
   // STAGING
   // One gate per word lets a register write load a single word without a hold

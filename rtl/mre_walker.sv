@@ -23,6 +23,7 @@ module mre_walker
   // LIST RETURN
   input  logic                   ret_valid,
   input  logic [127:0]           ret_data,
+  input  logic [PORTS-1:0]       port_disable,
 
   // RECORD
   output logic                   rec_valid,
@@ -216,7 +217,7 @@ module mre_walker
     parity_ok = ~(^low_half) & ~(^high_half);
     end_flag = ret_data[LIST_END];
     in_next = low_half[LIST_NEXT_LSB +: 11];
-    suppress_mask = in_suppress ? (PORTS'(1) << in_src_port) : '0;
+    suppress_mask = (in_suppress ? (PORTS'(1) << in_src_port) : '0) | port_disable;
     in_bitmap = parity_ok ? (low_half[PORTS-1:0] & ~suppress_mask) : '0;
     in_has_copy = |in_bitmap;
     in_ends_walk = ~parity_ok | end_flag | in_at_limit;

@@ -18,6 +18,8 @@ module mre_tb;
   localparam logic [9:0] COMMAND = 10'h008;
   localparam logic [9:0] MASK0 = 10'h010;
   localparam logic [9:0] ERR0 = 10'h020;
+  localparam logic [9:0] PORT_DISABLE0 = 10'h030;
+  localparam logic [9:0] PORT_DISABLE1 = 10'h031;
 
   localparam logic [9:0] ERR_ADDRESS[ERROR_KINDS] = '{10'h020, 10'h021, 10'h022, 10'h023, 10'h024};
 
@@ -39,6 +41,7 @@ module mre_tb;
     int lane;
     int order;
     int phase;                  // accepted before, during or after a pending group write
+    int mask_either;            // walk positions that may still take the port mask before the latest write
     longint accept_edge;
     longint first_edge;
     longint last_edge;
@@ -50,6 +53,7 @@ module mre_tb;
       descriptor = value;
       position = 0;
       lane = -1;
+      mask_either = 0;
       order = position_in_stream;
       accept_edge = accepted_at;
       first_edge = -1;
@@ -156,6 +160,10 @@ module mre_tb;
   bit window_open;
   longint window_records;
   longint window_cycles;
+  bit mask_write_open;      // a port mask write is raised and reg_ack has not risen for it
+  int mask_free_after_ack;  // descriptors left a choice of mask by the latest mask write's reg_ack
+  int mask_narrowed;        // descriptors with entries that the latest mask write's reg_ack bound to the new mask
+  longint mask_ack_edge;    // core_clk edge before the latest mask write's reg_ack rose
 
   // Flow order: a flow is one source module, source port and group, keyed by descriptor bits 26:8
   int flow_open[int][$];          // handles in acceptance order, until their last record
@@ -264,6 +272,7 @@ module mre_tb;
     pending.delete();
     flow_forget();
     qm_desc_valid <= 1'b0;
+    mask_write_open = 0;
     enable_off = 1;
     enable_on = 0;
     parity_inject = 0;
@@ -293,12 +302,13 @@ module mre_tb;
       fail($sformatf("bench reused handle %0d", handle));
       return;
     end
-    model.predict_all(descriptor, outcomes);
+    model.predict_all(descriptor, outcomes, mask_write_open ? WALK_LIMIT : 0);
     foreach (outcomes[i])
       if (outcomes[i].unwritten)
         fail($sformatf("bench sent group %0d that uses an entry it never wrote", descriptor[26:17]));
     item = new(descriptor, cycle, accepted_count);
     item.phase = group_phase;
+    item.mask_either = mask_write_open ? WALK_LIMIT : 0;
     item.options = outcomes;
     inflight[handle] = item;
     flow_open[flow_key(descriptor)].push_back(int'(handle));
@@ -363,7 +373,9 @@ module mre_tb;
     mre_prediction kept[$];
     bit agrees;
     foreach (inflight[h]) begin
-      model.predict_all(inflight[h].descriptor, outcomes);
+      if (inflight[h].mask_either > 0)
+        fail("bench: a table write while a port mask write is still open for descriptors in flight");
+      model.predict_all(inflight[h].descriptor, outcomes, inflight[h].mask_either);
       kept.delete();
       foreach (outcomes[i]) begin
         agrees = outcomes[i].records.size() >= inflight[h].position;
@@ -380,11 +392,179 @@ module mre_tb;
     end
   endfunction
 
+  // PORT MASK WRITES
+  function automatic bit agrees_so_far(tracker item, mre_prediction outcome);
+    if (outcome.records.size() < item.position)
+      return 0;
+    for (int r = 0; r < item.position; r++)
+      if (outcome.records[r] !== item.options[0].records[r])
+        return 0;
+    return 1;
+  endfunction
+
+  // A mask write is raised: every entry may now take either mask. Entries already presented took the mask then in
+  // force, the old one now, and the entry of the latest record may have taken either, if its records allow it.
+  function automatic bit widen_mask(tracker item);
+    mre_prediction kept[$];
+    mre_prediction base;
+    mre_prediction candidate;
+    int old_positions[$];
+    int latest;
+    foreach (item.options[i]) begin
+      latest = item.options[i].decided_through;
+      base = model.predict(item.descriptor, item.options[i].group_read, item.options[i].list_read, WALK_LIMIT,
+                           old_positions);
+      positions_within(base.mask_choices, 0, latest - 1, old_positions);
+      for (int choice = 0; choice < 2; choice++) begin
+        if (choice == 1) begin
+          int found[$];
+          positions_within(base.mask_choices, latest, latest, found);
+          if (found.size() == 0)
+            break;
+          old_positions.push_back(latest);
+        end
+        candidate = model.predict(item.descriptor, item.options[i].group_read, item.options[i].list_read,
+                                  WALK_LIMIT, old_positions);
+        candidate.group_choice = item.options[i].group_choice;
+        candidate.list_choice = item.options[i].list_choice;
+        candidate.decided_through = latest;
+        if (agrees_so_far(item, candidate))
+          kept.push_back(candidate);
+      end
+      old_positions.delete();
+    end
+    if (kept.size() == 0)
+      return 0;
+    item.options = kept;
+    item.mask_either = WALK_LIMIT;
+    return 1;
+  endfunction
+
+  function automatic void positions_within(input int from[$], input int low, input int high, ref int into[$]);
+    into.delete();
+    foreach (from[i])
+      if (from[i] >= low && from[i] <= high)
+        into.push_back(from[i]);
+  endfunction
+
+  // reg_ack rose: walk positions from mask_either on must have taken the new mask.
+  function automatic bit narrow_mask(tracker item, int mask_either);
+    mre_prediction kept[$];
+    mre_prediction option;
+    int choices[$];
+    bit late;
+    foreach (item.options[i]) begin
+      option = item.options[i];
+      late = 0;
+      foreach (option.old_positions[k])
+        if (option.old_positions[k] >= mask_either)
+          late = 1;
+      if (!late) begin
+        positions_within(option.mask_choices, 0, mask_either - 1, choices);
+        option.mask_either = mask_either;
+        option.mask_choices = choices;
+        kept.push_back(option);
+      end
+    end
+    if (kept.size() == 0)
+      return 0;
+    item.options = kept;
+    item.mask_either = mask_either;
+    return 1;
+  endfunction
+
+  // Before a record is matched, each outcome branches on every entry from the one after its latest seen entry to
+  // the entry of this record whose copies the old mask would change. Entries past this record's cannot change it
+  // unless a branch empties the entries up to it, so the branches are branched again until they reach no further.
+  function automatic void branch_mask(tracker item, ref mre_prediction branches[$]);
+    mre_prediction work[$];
+    int branched[$];           // entries up to this one are chosen, for each outcome in work
+    mre_prediction option;
+    mre_prediction candidate;
+    int from;
+    int reach;
+    int open[$];
+    int old_positions[$];
+    branches.delete();
+    foreach (item.options[i]) begin
+      work.push_back(item.options[i]);
+      branched.push_back(item.options[i].decided_through);
+    end
+    while (work.size() != 0) begin
+      option = work.pop_front();
+      from = branched.pop_front();
+      if (item.position >= option.records.size() || option.positions[item.position] == RELEASE)
+        reach = WALK_LIMIT;
+      else
+        reach = option.positions[item.position];
+      positions_within(option.mask_choices, from + 1, reach, open);
+      if (open.size() == 0) begin
+        branches.push_back(option);
+        continue;
+      end
+      if (open.size() > 12 || branches.size() + work.size() > 4096) begin
+        fail($sformatf("descriptor 0x%012h has too many entries to choose a port mask for at once", item.descriptor));
+        branches.push_back(option);
+        continue;
+      end
+      for (int choice = 0; choice < (1 << open.size()); choice++) begin
+        old_positions.delete();
+        foreach (option.old_positions[k])
+          if (option.old_positions[k] <= from || option.old_positions[k] > reach)
+            old_positions.push_back(option.old_positions[k]);
+        foreach (open[k])
+          if (choice[k])
+            old_positions.push_back(open[k]);
+        old_positions.sort();
+        candidate = model.predict(item.descriptor, option.group_read, option.list_read, option.mask_either,
+                                  old_positions);
+        candidate.group_choice = option.group_choice;
+        candidate.list_choice = option.list_choice;
+        candidate.decided_through = option.decided_through;
+        work.push_back(candidate);
+        branched.push_back(reach);
+      end
+    end
+  endfunction
+
+  // An entry's list read is requested no earlier than the edge after its descriptor's acceptance edge, and a
+  // successor no earlier than four edges after its entry. Walk positions from the returned count on are
+  // therefore requested after reg_ack rose between core_clk edges ack_edge and ack_edge + 1.
+  function automatic int mask_either_at(longint accept_edge, longint ack_edge);
+    if (ack_edge < accept_edge + 1)
+      return 0;
+    return int'((ack_edge - accept_edge - 1) / 4) + 1;
+  endfunction
+
+  always @(posedge reg_ack) begin
+    if (mask_write_open) begin
+      mask_write_open = 0;
+      mask_free_after_ack = 0;
+      mask_narrowed = 0;
+      mask_ack_edge = cycle;
+      foreach (inflight[h]) begin
+        int either;
+        int choices;
+        either = mask_either_at(inflight[h].accept_edge, cycle);
+        choices = inflight[h].options[0].mask_choices.size();
+        if (either < inflight[h].mask_either && !narrow_mask(inflight[h], either))
+          fail($sformatf("descriptor 0x%012h, accepted at core_clk edge %0d, took the old port mask on an entry requested after reg_ack rose at edge %0d: %0d records seen",
+                         inflight[h].descriptor, inflight[h].accept_edge, cycle, inflight[h].position));
+        if (inflight[h].mask_either > 0)
+          mask_free_after_ack++;
+        if (inflight[h].options[0].mask_choices.size() < choices)
+          mask_narrowed++;
+      end
+    end
+  end
+
   function automatic void check_record(int lane, logic [39:0] record);
     tracker item;
+    mre_prediction branches[$];
     mre_prediction matched[$];
     logic [20:0] handle;
     int position;
+    bit known;
     handle = record[39:19];
     if (!inflight.exists(handle)) begin
       fail($sformatf("lane %0d presents a record of a handle not in flight: %s", lane, describe(record)));
@@ -400,9 +580,27 @@ module mre_tb;
       fail($sformatf("handle %0d moved from lane %0d to lane %0d", handle, item.lane, lane));
     end
 
-    foreach (item.options[i])
-      if (item.options[i].records.size() > item.position && item.options[i].records[item.position] === record)
-        matched.push_back(item.options[i]);
+    // A stack copy may go to a disabled port, a local copy never
+    if (record[18:13] < PORTS && record[18:13] != model.east_port && record[18:13] != model.west_port
+        && model.port_disable[record[18:13]] && (item.mask_either == 0 || model.port_disable_old[record[18:13]]))
+      fail($sformatf("lane %0d presents a local copy to disabled port %0d: %s", lane, record[18:13],
+                     describe(record)));
+
+    branch_mask(item, branches);
+    foreach (branches[i])
+      if (branches[i].records.size() > item.position && branches[i].records[item.position] === record) begin
+        position = branches[i].positions[item.position];
+        if (position == RELEASE)
+          branches[i].decided_through = WALK_LIMIT;
+        else if (position > branches[i].decided_through)
+          branches[i].decided_through = position;
+        known = 0;
+        foreach (matched[k])
+          if (matched[k].same_choice(branches[i]))
+            known = 1;
+        if (!known)
+          matched.push_back(branches[i]);
+      end
     if (matched.size() == 0) begin
       if (item.options[0].records.size() > item.position)
         fail($sformatf("lane %0d record %0d of descriptor 0x%012h: expected %s, got %s", lane, item.position,
@@ -816,6 +1014,8 @@ module mre_tb;
         reg_expect(MASK0 + 10'(s), 32'd0, "reset");
       for (int k = 0; k < ERROR_KINDS; k++)
         reg_expect(ERR_ADDRESS[k], 32'd0, "reset");
+      reg_expect(PORT_DISABLE0, 32'd0, "reset");
+      reg_expect(PORT_DISABLE1, 32'd0, "reset");
       wait_cycles(20);
       if (qm_desc_ready !== 1'b0)
         fail("qm_desc_ready is high after reset with CTRL.enable 0");
@@ -833,7 +1033,7 @@ module mre_tb;
       end
       reg_write_word(STATUS, 32'hFFFF_FFFF);
       reg_expect(STATUS, 32'd0, "STATUS is read-only");
-      indices = '{10'h009, 10'h00A, 10'h00F, 10'h018, 10'h01F, 10'h025, 10'h02F, 10'h030, 10'h100, 10'h200, 10'h3FF};
+      indices = '{10'h009, 10'h00A, 10'h00F, 10'h018, 10'h01F, 10'h025, 10'h02F, 10'h032, 10'h100, 10'h200, 10'h3FF};
       foreach (indices[i]) begin
         reg_write_word(10'(indices[i]), 32'hFFFF_FFFF);
         reg_expect(10'(indices[i]), 32'd0, "unlisted address");
@@ -2536,6 +2736,471 @@ module mre_tb;
       check_counters("workload");
     endtask
 
+    // PORT MASK
+    function int mask_unsettled();
+      int count;
+      count = 0;
+      foreach (inflight[h])
+        if (inflight[h].mask_either > 0)
+          count++;
+      return count;
+    endfunction
+
+    task wait_mask_settled();
+      int waited;
+      waited = 0;
+      while (mask_unsettled() != 0 && waited < 20000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (mask_unsettled() != 0)
+        fail("descriptors free to take the previous port mask did not end");
+    endtask
+
+    // Descriptors left a choice by the previous write end first, so that two masks are enough for the model.
+    task write_port_disable(input int word, input logic [31:0] data);
+      logic [51:0] value;
+      wait_mask_settled();
+      value = model.port_disable;
+      if (word == 0)
+        value[31:0] = data;
+      else
+        value[51:32] = data[19:0];
+      model.write_port_disable(value);
+      foreach (inflight[h])
+        if (!widen_mask(inflight[h]))
+          fail($sformatf("descriptor 0x%012h fits no outcome once the port mask write is raised",
+                         inflight[h].descriptor));
+      mask_write_open = 1;
+      reg_write_word(word == 0 ? PORT_DISABLE0 : PORT_DISABLE1, data);
+      mask_write_open = 0;
+    endtask
+
+    task set_port_mask(input logic [51:0] disabled);
+      write_port_disable(0, disabled[31:0]);
+      write_port_disable(1, {12'($urandom), disabled[51:32]});
+    endtask
+
+    task mask_readback(input logic [31:0] low, input logic [31:0] high, input string what);
+      write_port_disable(0, low);
+      write_port_disable(1, high);
+      reg_expect(PORT_DISABLE0, low, what);
+      reg_expect(PORT_DISABLE1, {12'd0, high[19:0]}, what);
+    endtask
+
+    function logic [51:0] port_set(int ports[$]);
+      logic [51:0] bitmap;
+      bitmap = '0;
+      foreach (ports[i])
+        bitmap[ports[i]] = 1'b1;
+      return bitmap;
+    endfunction
+
+    task mask_list(input int group, input logic [7:0] bitmap, input logic [51:0] bitmaps[$], input int bank);
+      int pointers[$];
+      logic [11:0] encaps[$];
+      foreach (bitmaps[i]) begin
+        pointers.push_back(allocate_entry((bank + i) % 4));
+        encaps.push_back(12'($urandom));
+      end
+      write_chain(pointers, bitmaps, encaps);
+      write_group(group, group_entry(bitmap, pointers[0], model.module_id));
+    endtask
+
+    // Ports of the records seen, in order, with last on the final record alone; 63 is the release record
+    task expect_ports(input tracker item, input int ports[$], input string what);
+      logic [39:0] records[$];
+      string seen;
+      bit wrong;
+      if (item == null)
+        return;
+      records = item.options[0].records;
+      wrong = records.size() != ports.size();
+      foreach (records[i])
+        if (!wrong)
+          wrong = int'(records[i][18:13]) != ports[i] || records[i][0] != (i == records.size() - 1);
+      if (wrong) begin
+        seen = "";
+        foreach (records[i])
+          seen = {seen, $sformatf(" %0d%s", records[i][18:13], records[i][0] ? "L" : "")};
+        fail($sformatf("%s: records to ports%s, expected %p with last on the final one", what, seen, ports));
+      end
+    endtask
+
+    task check_first_exact(input tracker item, input int expected, input string what);
+      if (item == null)
+        return;
+      check_first(item, expected, what);
+      if (item.first_edge - item.accept_edge != expected)
+        fail($sformatf("%s: first record at E%0d, not E%0d", what, item.first_edge - item.accept_edge, expected));
+    endtask
+
+    task test_port_mask();
+      tracker item;
+      logic [51:0] disabled;
+      logic [7:0] east_mask[8];
+      logic [7:0] west_mask[8];
+      logic [2:0] module_id;
+      logic [9:0] neighbours[$];
+      logic [31:0] value;
+      int head;
+      int in_flight;
+      bit traffic;
+      logic [51:0] walk_bitmaps[$];
+      logic [47:0] walk;
+      int last_old;
+      int first_new;
+
+      // READ-BACK
+      reg_expect(PORT_DISABLE0, 32'd0, "reset");
+      reg_expect(PORT_DISABLE1, 32'd0, "reset");
+      mask_readback(32'hFFFF_FFFF, 32'hFFFF_FFFF, "all ones, PORT_DISABLE1 bits 31:20 read 0");
+      mask_readback(32'hAAAA_AAAA, 32'h5555_5555, "alternate bits");
+      mask_readback(32'h5555_5555, 32'hAAAA_AAAA, "alternate bits");
+      for (int i = 0; i < 4; i++)
+        mask_readback($urandom, $urandom, "random bits");
+      write_port_disable(0, 32'h0F0F_1234);
+      reg_expect(PORT_DISABLE1, {12'd0, model.port_disable[51:32]}, "PORT_DISABLE1 after a write of PORT_DISABLE0");
+      write_port_disable(1, 32'hFFF3_C5A6);
+      reg_expect(PORT_DISABLE0, model.port_disable[31:0], "PORT_DISABLE0 after a write of PORT_DISABLE1");
+      reg_expect(PORT_DISABLE1, 32'h0003_C5A6, "PORT_DISABLE1 read-back");
+
+      // Addresses one bit away are unlisted and leave the mask alone
+      neighbours = '{10'h032, 10'h033, 10'h034, 10'h035, 10'h038, 10'h039, 10'h070, 10'h071, 10'h0B0, 10'h0B1,
+                     10'h130, 10'h131, 10'h230, 10'h231};
+      foreach (neighbours[i]) begin
+        reg_write_word(neighbours[i], 32'hFFFF_FFFF);
+        reg_expect(neighbours[i], 32'd0, "unlisted address next to the mask");
+      end
+      reg_expect(PORT_DISABLE0, model.port_disable[31:0], "PORT_DISABLE0 after writes of unlisted addresses");
+      reg_expect(PORT_DISABLE1, {12'd0, model.port_disable[51:32]}, "PORT_DISABLE1 after writes of unlisted addresses");
+
+      // DIRECTED WALKS
+      // Ports 50 and 51 are also the stack ports, whose copies are never masked
+      foreach (east_mask[s]) begin
+        east_mask[s] = 8'h0C;
+        west_mask[s] = 8'h30;
+      end
+      configure(3'd1, 6'd50, 6'd51, east_mask, west_mask);
+      disabled = port_set('{4, 9, 17, 33, 44, 50, 51});
+      set_port_mask(disabled);
+      reg_expect(PORT_DISABLE0, disabled[31:0], "directed mask");
+      reg_expect(PORT_DISABLE1, {12'd0, disabled[51:32]}, "directed mask");
+
+      mask_list(30, 8'h02, '{port_set('{4}), port_set('{10, 20})}, 0);
+      mask_list(31, 8'h02, '{port_set('{4}), port_set('{9, 33}), port_set('{11})}, 1);
+      mask_list(32, 8'h02, '{port_set('{7, 17}), port_set('{21})}, 2);
+      mask_list(33, 8'h02, '{port_set('{12, 13}), port_set('{44})}, 3);
+      mask_list(34, 8'h02, '{port_set('{44, 4, 50, 51})}, 0);
+      mask_list(35, 8'h3E, '{port_set('{44, 4, 50, 51})}, 1);
+      mask_list(36, 8'h3E, '{port_set('{12, 13}), port_set('{44})}, 2);
+      mask_list(37, 8'h02, '{port_set('{3, 50, 51}), port_set('{4, 5})}, 3);
+      mask_list(38, 8'h02, '{port_set('{1}), port_set('{4}), port_set('{2})}, 0);
+      enable(1);
+
+      // Emptied entries ahead of the first copy, four cycles each
+      send_alone(front_port(30, 45), item);
+      check_first_exact(item, 12, "head emptied by the mask");
+      expect_ports(item, '{10, 20}, "head emptied by the mask");
+      send_alone(front_port(31, 45), item);
+      check_first_exact(item, 16, "two entries emptied by the mask");
+      expect_ports(item, '{11}, "two entries emptied by the mask");
+      send_alone(front_port(32, 7), item);
+      check_first_exact(item, 12, "head emptied by suppression and the mask");
+      expect_ports(item, '{21}, "head emptied by suppression and the mask");
+      send_alone(front_port(32, 45), item);
+      check_first(item, 9, "head with a copy left by the mask");
+      expect_ports(item, '{7, 21}, "head with a copy left by the mask");
+      send_alone(from_stack(30, 1, 5, 8'h02), item);
+      check_first_exact(item, 12, "stack descriptor, head emptied by the mask");
+      expect_ports(item, '{10, 20}, "stack descriptor, head emptied by the mask");
+      send_alone(from_stack(31, 1, 6, 8'h02), item);
+      check_first_exact(item, 16, "stack descriptor, two entries emptied by the mask");
+      expect_ports(item, '{11}, "stack descriptor, two entries emptied by the mask");
+
+      // End entry emptied: the walk ends with a release record
+      send_alone(front_port(33, 45), item);
+      expect_ports(item, '{12, 13, 63}, "end entry emptied by the mask");
+      send_alone(front_port(33, 60), item);
+      expect_ports(item, '{12, 13, 63}, "end entry emptied, source port without suppression");
+      send_alone(front_port(34, 45), item);
+      expect_ports(item, '{63}, "only entry emptied by the mask");
+      send_alone(front_port(35, 45), item);
+      expect_ports(item, '{50, 51, 63}, "stack copies to disabled ports, walk emptied");
+      send_alone(front_port(36, 45), item);
+      expect_ports(item, '{50, 51, 12, 13, 63}, "stack copies, end entry emptied");
+      send_alone(front_port(38, 45), item);
+      expect_ports(item, '{1, 2}, "middle entry emptied by the mask");
+
+      // Every descriptor kind: the walk is masked, stack copies are not
+      send_alone(from_stack(31, 0, 6, 8'h06), item);
+      expect_ports(item, '{50, 11}, "stack descriptor from the west");
+      send_alone(from_stack(36, 1, 4, 8'h32), item);
+      expect_ports(item, '{51, 12, 13, 63}, "stack descriptor from the east");
+      send_alone(from_stack(37, 0, 3, 8'h02), item);
+      expect_ports(item, '{3, 5}, "stack descriptor, local copies to the stack port numbers masked");
+      send_alone(make_descriptor(new_handle(), 10'd36, 3'd5, 6'd20, 8'hFF), item);
+      expect_ports(item, '{50, 51, 12, 13, 63}, "front-port descriptor from another module");
+      send_alone(make_descriptor(new_handle(), 10'd37, 3'd6, 6'd3, 8'h00), item);
+      expect_ports(item, '{5}, "front-port descriptor suppressing port 3");
+      check_counters("directed walks");
+
+      // STATIC MASK UNDER TRAFFIC
+      random_config(module_id);
+      disabled = random_bitmap(12) | port_set('{50});
+      set_port_mask(disabled);
+      build_groups(40, 24, module_id, 5, 6);
+      for (int i = 0; i < 200; i++) begin
+        send(random_descriptor(40, 24));
+        if ($urandom_range(3) == 0)
+          wait_cycles($urandom_range(6));
+      end
+      wait_idle();
+
+      // Back to back
+      for (int i = 0; i < 400; i++) begin
+        while (pending.size() > 16)
+          @(posedge core_clk);
+        send(random_descriptor(40, 24));
+      end
+      wait_idle();
+      check_counters("static mask");
+
+      // Stack ports inside the front-port range, disabled as front ports
+      configure(module_id, 6'd3, 6'd12, model.east_mask, model.west_mask);
+      set_port_mask(disabled | port_set('{3, 12}));
+      for (int i = 0; i < 150; i++)
+        send(random_descriptor(40, 24));
+      wait_idle();
+      check_counters("stack ports 3 and 12 disabled");
+
+      // MASK WRITES UNDER TRAFFIC
+      configure(module_id, 6'd50, 6'd51, model.east_mask, model.west_mask);
+      for (int g = 64; g < 88; g++) begin
+        logic [7:0] bitmap;
+        build_list($urandom_range(6, 3), 2, 6, PORTS, head);
+        bitmap = 8'($urandom);
+        if (g % 4 != 0)
+          bitmap[module_id] = 1'b1;
+        write_group(g, group_entry(bitmap, head, module_id));
+      end
+      traffic = 1;
+      fork
+        begin
+          while (traffic) begin
+            while (inflight.size() + pending.size() > 40)
+              wait_cycles(1);
+            send(random_descriptor(64, 24));
+            wait_cycles($urandom_range(2));
+          end
+        end
+        begin
+          for (int w = 0; w < 12; w++) begin
+            wait_cycles($urandom_range(160, 60));
+            wait_mask_settled();
+
+            // Some walks held by credits across the write
+            if (w % 4 == 3)
+              credit_hold = LANES'(3) << (w % (LANES - 1));
+            value = (w % 2 == 0) ? model.port_disable[31:0] : {12'd0, model.port_disable[51:32]};
+            value = (w == 6 || w == 7) ? ~value : value ^ $urandom;
+            in_flight = inflight.size();
+            write_port_disable(w % 2, value);
+            $display("mask write %0d: %0d descriptors in flight at the request; at reg_ack %0d keep a choice of mask, %0d have entries bound to the new one",
+                     w, in_flight, mask_free_after_ack, mask_narrowed);
+            if (in_flight == 0)
+              fail($sformatf("mask write %0d found no descriptor in flight", w));
+            wait_cycles(40);
+            credit_hold = '0;
+          end
+          traffic = 0;
+        end
+      join
+      wait_idle();
+      reg_expect(PORT_DISABLE0, model.port_disable[31:0], "mask after writes under traffic");
+      reg_expect(PORT_DISABLE1, {12'd0, model.port_disable[51:32]}, "mask after writes under traffic");
+      check_counters("mask writes under traffic");
+
+      // One long walk alone across a write: its later entries are requested after reg_ack and take the new mask
+      set_port_mask('0);
+      walk_bitmaps.delete();
+      for (int k = 0; k < 24; k++)
+        walk_bitmaps.push_back(port_set('{k % 40, 40 + k % 8}));
+      mask_list(90, 8'd1 << module_id, walk_bitmaps, 0);
+      keep_finished = 1;
+      walk = front_port(90, 60);
+      send(walk);
+      for (int waited = 0; waited < 100 && !(inflight.exists(walk[47:27]) && inflight[walk[47:27]].position >= 2);
+           waited++)
+        wait_cycles(1);
+      write_port_disable(1, 32'h0000_FF00);
+      wait_idle();
+      item = finished.exists(walk[47:27]) ? finished[walk[47:27]] : null;
+      if (item == null) begin
+        fail("the long walk across the mask write did not complete");
+      end else begin
+        last_old = -1;
+        first_new = -1;
+        foreach (item.options[0].records[r])
+          if (item.options[0].records[r][18:13] >= 40 && item.options[0].records[r][18:13] < 48)
+            last_old = item.options[0].positions[r];
+        for (int k = 0; k < 24 && first_new < 0; k++)
+          if (k > last_old)
+            first_new = k;
+        $display("long walk across a mask write: accepted at E0, reg_ack at E%0d; entries to %0d took the old mask, from %0d the new one",
+                 mask_ack_edge - item.accept_edge, last_old, first_new);
+        if (first_new < 0)
+          fail("the long walk took the old mask on every entry");
+      end
+    endtask
+
+    // CORE AND CFG RESET WITH THE MASK SET
+    task test_mask_reset();
+      logic [2:0] module_id;
+      logic [7:0] east_mask[8];
+      logic [7:0] west_mask[8];
+      logic [51:0] disabled;
+      logic [31:0] observed;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      bit held_read_done;
+      bit traffic;
+      int found;
+
+      random_config(module_id);
+      east_mask = model.east_mask;
+      west_mask = model.west_mask;
+      set_port_mask(random_bitmap(14));
+      build_groups(0, 16, module_id, 4, 6);
+      enable(1);
+      for (int i = 0; i < 60; i++)
+        send(random_descriptor(0, 16));
+      wait_idle();
+
+      // Core reset in mid-traffic with two lanes starved and a queue behind them
+      credit_hold = LANES'(3);
+      for (int i = 0; i < 150; i++)
+        send(random_descriptor(0, 16));
+      wait_cycles(120);
+      if (inflight.size() == 0)
+        fail("no traffic in flight before the core reset");
+      #(period_ns * 0.41);
+      core_rst_n = 1'b0;
+      credit_hold = '0;
+
+      // A read of the mask raised during the reset is made at core_clk edge 5 and sees the reset value
+      wait_cycles(3);
+      core_reset_open = 1;
+      held_read_done = 0;
+      fork
+        begin
+          reg_access(1'b0, PORT_DISABLE0, 32'd0, observed, 2000);
+          held_read_done = 1;
+        end
+      join_none
+      wait_cycles(30);
+      #(period_ns * 0.57);
+      core_rst_n = 1'b1;
+
+      // A descriptor offered from the first cycle after the reset waits for CTRL.enable
+      send(front_port(0, 63));
+      wait_cycles(5);
+      edge_of_rise(1'b1, 6, found);
+      if (found != 3)
+        fail($sformatf("reg_ack rose at cfg_clk edge %0d after the core's edge 5 past the reset, expected 3", found));
+      wait (held_read_done);
+      core_reset_open = 0;
+      if (observed !== 32'd0)
+        fail($sformatf("PORT_DISABLE0 read across the core reset returns 0x%08h, expected 0", observed));
+      reg_expect(PORT_DISABLE0, 32'd0, "PORT_DISABLE0 after core reset");
+      reg_expect(PORT_DISABLE1, 32'd0, "PORT_DISABLE1 after core reset");
+      if (pending.size() != 1)
+        fail("a descriptor was accepted with CTRL.enable 0 after the core reset");
+
+      // Software writes the mask from the link state, with the tables, before it enables the engine
+      configure(module_id, 6'd50, 6'd51, east_mask, west_mask);
+      disabled = random_bitmap(10) | port_set('{0, 51});
+      set_port_mask(disabled);
+      build_groups(0, 16, module_id, 4, 6);
+      reg_expect(PORT_DISABLE0, disabled[31:0], "mask rewritten after the core reset");
+      reg_expect(PORT_DISABLE1, {12'd0, disabled[51:32]}, "mask rewritten after the core reset");
+      enable(1);
+      for (int i = 0; i < 120; i++)
+        send(random_descriptor(0, 16));
+      wait_idle();
+      check_counters("traffic after the core reset");
+
+      // A second core reset with the mask set, after which only the tables are written: every port gets copies
+      credit_hold = LANES'(3) << 2;
+      for (int i = 0; i < 100; i++)
+        send(random_descriptor(0, 16));
+      wait_cycles(100);
+      if (inflight.size() == 0)
+        fail("no traffic in flight before the second core reset");
+      #(period_ns * 0.23);
+      core_rst_n = 1'b0;
+      credit_hold = '0;
+      wait_cycles(20);
+      #(period_ns * 0.52);
+      core_rst_n = 1'b1;
+      wait_cycles(8);
+      configure(module_id, 6'd50, 6'd51, east_mask, west_mask);
+      build_groups(0, 16, module_id, 4, 6);
+      enable(1);
+      for (int i = 0; i < 120; i++)
+        send(random_descriptor(0, 16));
+      wait_idle();
+      check_counters("traffic with the mask left at its reset value");
+      set_port_mask(random_bitmap(14));
+
+      // Cfg resets alone under traffic leave the mask
+      traffic = 1;
+      fork
+        begin
+          while (traffic) begin
+            send(random_descriptor(0, 16));
+            wait_cycles($urandom_range(4));
+          end
+        end
+        begin
+          for (int offset = 0; offset < 8; offset++) begin
+            old_value = $urandom;
+            new_value = ~old_value;
+            reg_write_word(STAGE0 + 1, old_value);
+            cut_request(offset % 2, offset % 2 ? STAGE0 + 1 : PORT_DISABLE1, new_value, offset,
+                        0.5 + $urandom_range(17));
+
+            // An access in the first cycle after the reset ends
+            reg_expect(PORT_DISABLE0, model.port_disable[31:0], "PORT_DISABLE0 after a cfg reset");
+            reg_expect(PORT_DISABLE1, {12'd0, model.port_disable[51:32]}, "PORT_DISABLE1 after a cfg reset");
+            reg_read_word(STAGE0 + 1, observed);
+            if (observed !== old_value && observed !== new_value)
+              fail($sformatf("STAGE1 reads 0x%08h after a cut write, neither 0x%08h nor 0x%08h", observed,
+                             old_value, new_value));
+            stage_shadow[1] = observed;
+            reg_expect(CTRL, 32'h0000_0001, "CTRL after a cfg reset");
+          end
+          traffic = 0;
+        end
+      join
+      wait_idle();
+
+      // Mask writes cut by a cfg reset are made whole or not at all
+      for (int offset = 0; offset < 10; offset += 2) begin
+        new_value = model.port_disable[31:0] ^ $urandom;
+        cut_request(1'b1, PORT_DISABLE0, new_value, offset, 0.5 + $urandom_range(17));
+        reg_read_word(PORT_DISABLE0, observed);
+        if (observed !== model.port_disable[31:0] && observed !== new_value)
+          fail($sformatf("PORT_DISABLE0 reads 0x%08h after a cut write, neither 0x%08h nor 0x%08h", observed,
+                         model.port_disable[31:0], new_value));
+        model.write_port_disable({model.port_disable[51:32], observed});
+        for (int i = 0; i < 20; i++)
+          send(random_descriptor(0, 16));
+        wait_idle();
+      end
+      check_counters("cfg resets with the mask set");
+    endtask
+
   endclass
 
   // SEQUENCE
@@ -2562,6 +3227,10 @@ module mre_tb;
     window_open = 0;
     window_records = 0;
     window_cycles = 0;
+    mask_write_open = 0;
+    mask_free_after_ack = 0;
+    mask_narrowed = 0;
+    mask_ack_edge = 0;
     previous_ack = 0;
     previous_rdata = 0;
     credit_hold = '0;
@@ -2620,6 +3289,8 @@ module mre_tb;
       "core_reset": suite.test_core_reset();
       "cfg_reset": suite.test_cfg_reset();
       "workload": suite.test_workload();
+      "port_mask": suite.test_port_mask();
+      "mask_reset": suite.test_mask_reset();
       "drain_later_lookup": suite.test_drain_later_lookup();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
