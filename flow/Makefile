@@ -265,125 +265,3 @@ integration_tables: $(BUILD)/4_place.odb
 	cd $(ROOT) && TABLES_DESIGN=$< TABLES_FILE=$(BUILD)/integration_tables.rst \
 	  $(OPENROAD) $(SCRIPTS)/integration_tables.tcl
 	cat $(BUILD)/integration_tables.rst
-
-# RELEASE 1.1: PORT MASK
-# The patch in eco/mask/ holds release 1.1's RTL, model, testbench and
-# specification. It is applied to a copy of the tree in build/mask/tree,
-# whose synthesized netlist names the new registers and is the reference of
-# equivalence. Each revision's routed database then gets the mask by
-# functional ECO rounds, with the timing rounds' route machinery. Release
-# 1.0's files and databases are not touched.
-MASK_DIR := build/mask
-MASK_BUILD := $(ROOT)/$(MASK_DIR)
-MASK_TREE := $(MASK_DIR)/tree
-TREE_SOURCES := design.json flow/rtl.f doc/interface.rst $(wildcard rtl/*.sv tb/*.sv model/*.sv)
-
-mask_tree_inputs := $(ROOT)/eco/mask/mask.patch $(ROOT)/eco/mask/tree_design.py $(addprefix $(ROOT)/,$(TREE_SOURCES))
-
-# A stamp is rewritten only when the hash of the files that it lists changes.
-define hash_stamp
-	@mkdir -p $(dir $@)
-	@cat $(1) | sha256sum > $@.$$$$.new; \
-	  cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@
-endef
-
-$(MASK_BUILD)/mask_tree.hash: FORCE
-	$(call hash_stamp,$(mask_tree_inputs))
-
-# The tree's RTL is listed by the shell, as it is made by the rule below.
-$(MASK_BUILD)/mask_synth.hash: $(MASK_BUILD)/design.json FORCE
-	$(call hash_stamp,$(ROOT)/$(SCRIPTS)/synth.tcl $(MASK_BUILD)/design.json $(MASK_BUILD)/tree/rtl/*.sv)
-
-$(MASK_BUILD)/design.json: $(MASK_BUILD)/mask_tree.hash
-	rm -rf $(MASK_BUILD)/tree
-	mkdir -p $(MASK_BUILD)/tree
-	cd $(ROOT) && cp --parents $(TREE_SOURCES) $(MASK_BUILD)/tree/
-	patch -p1 -d $(MASK_BUILD)/tree --no-backup-if-mismatch < $(ROOT)/eco/mask/mask.patch
-	cd $(ROOT) && python3 eco/mask/tree_design.py $(MASK_TREE) > $@.tmp && mv $@.tmp $@
-	sed 's|^|$(MASK_TREE)/|' $(MASK_BUILD)/tree/flow/rtl.f > $(MASK_BUILD)/rtl.f
-
-$(MASK_BUILD)/1_synth.v: $(MASK_BUILD)/mask_synth.hash
-	cd $(ROOT) && BUILD_DIR=$(MASK_DIR) RTL_LIST=$(MASK_DIR)/rtl.f $(YOSYS) -l $(MASK_BUILD)/1_synth.log -c $(SCRIPTS)/synth.tcl
-
-.PHONY: mask_tree mask_synth
-mask_tree: $(MASK_BUILD)/design.json
-mask_synth: $(MASK_BUILD)/1_synth.v
-
-# MASK ECO OF ONE REVISION
-
-# Round $(2) of revision $(1) sizes and repairs on round $(3)'s routed
-# extraction (eco/mask/repair.tcl).
-define mask_repair_round
-$$($(1)_BUILD)/mask$(2).hash: $$($(1)_BUILD)/6_mask$(3).odb FORCE
-	$$(call hash_stamp,$(ROOT)/eco/mask/repair.tcl $(ROOT)/eco/stage_effort.tcl $$(round_inputs) $$($(1)_BUILD)/6_mask$(3).odb)
-
-$$($(1)_BUILD)/6_mask$(2)_placed.odb: $$($(1)_BUILD)/mask$(2).hash
-	cd $(ROOT) && $$($(1)_ENV) ROUND_NAME=mask$(2) ROUND_INPUT=6_mask$(3) $(OPENROAD) eco/mask/repair.tcl 2>&1 | tee $$($(1)_BUILD)/mask$(2).log
-endef
-
-# Revision $(1) starts from the routed database $(2) at a period of $(3) ns
-# and ends with round $(4). Round 1 adds the mask to a copy of the start
-# (eco/mask/round1.tcl).
-define mask_revision
-$(1)_BUILD := $(ROOT)/build/$(1)
-$(1)_ENV := BUILD_DIR=build/$(1) CORE_CLOCK_PERIOD=$(3) MASK_NETLIST=$(MASK_DIR)/1_synth.v SCAN_RECORD=$(BUILD_DIR)/scan_chains.txt
-
-$$($(1)_BUILD)/6_base.odb: $(2)
-	mkdir -p $$($(1)_BUILD)
-	cp $$< $$@
-
-$$($(1)_BUILD)/mask1.hash: $$($(1)_BUILD)/6_base.odb $(MASK_BUILD)/1_synth.v FORCE
-	$$(call hash_stamp,$(ROOT)/eco/mask/round1.tcl $(ROOT)/eco/mask/edit.tcl $(ROOT)/eco/stage_effort.tcl $$(round_inputs) $(MASK_BUILD)/1_synth.v $(BUILD)/scan_chains.txt $$($(1)_BUILD)/6_base.odb)
-
-$$($(1)_BUILD)/6_mask1_placed.odb: $$($(1)_BUILD)/mask1.hash
-	cd $(ROOT) && $$($(1)_ENV) ROUND_NAME=mask1 ROUND_INPUT=6_base $(OPENROAD) eco/mask/round1.tcl 2>&1 | tee $$($(1)_BUILD)/mask1.log
-
-$$(foreach round,$$(wordlist 2,$(4),1 2 3 4 5 6),$$(eval $$(call mask_repair_round,$(1),$$(round),$$(shell expr $$(round) - 1))))
-
-$$($(1)_BUILD)/mask%_route.hash: $$($(1)_BUILD)/6_mask%_placed.odb FORCE
-	$$(call hash_stamp,$$(round_route_inputs) $$<)
-
-$$($(1)_BUILD)/6_mask%.odb: $$($(1)_BUILD)/mask%_route.hash
-	cd $(ROOT) && $$($(1)_ENV) ROUTE_INPUT=6_mask$$*_placed ROUTE_OUTPUT=6_mask$$* \
-	  $(OPENROAD) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $$($(1)_BUILD)/mask$$*_route.log
-
-$$($(1)_BUILD)/6_eco.odb: $$($(1)_BUILD)/6_mask$(4).odb
-	cp $$< $$@
-
-$$($(1)_BUILD)/finish.hash: $$($(1)_BUILD)/6_eco.odb FORCE
-	$$(call hash_stamp,$(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SETTINGS) $(SDC_FILES) $$($(1)_BUILD)/6_eco.odb)
-
-$$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/finish.hash
-	cd $(ROOT) && $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/finish.tcl 2>&1 | tee $$($(1)_BUILD)/6_final.log
-
-$$($(1)_BUILD)/mre_%.lib: $$($(1)_BUILD)/6_final.odb $(ROOT)/$(SCRIPTS)/corner_views.tcl $(SETTINGS)
-	cd $(ROOT) && $$($(1)_ENV) VIEW_CORNER=$$* $(OPENROAD) $(SCRIPTS)/corner_views.tcl 2>&1 | tee $$($(1)_BUILD)/views_$$*.log
-
-# Chains against the revision's own record, macros and grid against the
-# base, and the clock at the mask's flops.
-.PHONY: scan_sim_$(1) check_frozen_$(1) clock_report_$(1)
-scan_sim_$(1): $$($(1)_BUILD)/6_final.odb
-	mkdir -p $$($(1)_BUILD)/scan
-	cd $(ROOT) && SCAN_DESIGN=$$< SCAN_CHAINS=$$($(1)_BUILD)/scan_chains.txt SCAN_NETLIST=$$($(1)_BUILD)/scan/netlist.v \
-	  $(OPENROAD) tests/scan/netlist.tcl
-	cd $(ROOT) && tests/scan/run.sh $$($(1)_BUILD)/scan/netlist.v $$($(1)_BUILD)/scan_chains.txt $$($(1)_BUILD)/scan
-
-check_frozen_$(1): $(BUILD)/6_final.odb $$($(1)_BUILD)/6_final.odb
-	cd $(ROOT) && BASE_DESIGN=$(BUILD)/6_final.odb CHECK_DESIGN=$$($(1)_BUILD)/6_final.odb \
-	  $(OPENROAD) $(SCRIPTS)/check_frozen.tcl
-
-clock_report_$(1): $$($(1)_BUILD)/6_final.odb
-	cd $(ROOT) && $$($(1)_ENV) $(OPENROAD) $(SCRIPTS)/clock_report.tcl > $$($(1)_BUILD)/clock_report.log 2>&1
-	cd $(ROOT) && $$($(1)_ENV) $(OPENROAD) eco/mask/clock_arrival.tcl > $$($(1)_BUILD)/clock_arrival.log 2>&1
-	cat $$($(1)_BUILD)/6_final_clock.rpt $$($(1)_BUILD)/mask_clock.rpt
-
-# Each round's route stamp is kept, so that an unchanged round is not
-# routed again.
-.SECONDARY: $$(foreach round,$$(wordlist 1,$(4),1 2 3 4 5 6),$$($(1)_BUILD)/mask$$(round)_route.hash)
-
-.PHONY: $(1)
-$(1): $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/mre_slow.lib $$($(1)_BUILD)/mre_fast.lib
-endef
-
-$(eval $(call mask_revision,mre_mask,$(BUILD)/6_final.odb,8.70,2))
-$(eval $(call mask_revision,mre_r120_mask,$(R120_BUILD)/6_final.odb,8.33,2))

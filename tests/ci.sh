@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: sign-off's function group, the four-state check, the latency cases, release 1.1's patched tree, the flow through placement, the early constraint check, the size check, the floorplan check and the scan shift simulation.
+# Landing checks: sign-off's function group, the four-state check, the latency cases, the flow through placement, the early constraint check, the size check, the floorplan check and the scan shift simulation.
 set -u
 # Job control gives every background step its own process group, so that an
 # interrupt can stop each step with all its tools.
@@ -70,11 +70,9 @@ started=$SECONDS
 run flow make place &
 flow_job=$!
 run function signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants -j $cores --out "$logs/function" &
-# Release 1.1's patched tree, made by make from the patch in eco/mask/.
 (
   run xcheck tests/xcheck/run.sh "$logs/xcheck"
   run latency tests/latency/run.sh "$logs/latency"
-  run mask_function bash -c "make -f flow/Makefile mask_tree && signoff run signoff/mre_mask.toml --only lock,design,bench -j $cores --out $logs/mask_function"
 ) &
 
 # CHECKS ON THE PLACED DATABASE
@@ -107,7 +105,7 @@ passed=0
 failed=0
 failures=()
 echo
-for name in function xcheck latency mask_function flow early size floorplan floorplan_case scan scan_case scan_mixed_case; do
+for name in function xcheck latency flow early size floorplan floorplan_case scan scan_case scan_mixed_case; do
   status=missing
   seconds=0
   if [ -f "$logs/$name.result" ]; then

@@ -232,8 +232,9 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 # Left free, scan_en and test_mode reach the cfg_clk registers at an
 # arbitrary alignment of two asynchronous clocks, and the core registers at
-# the functional period. Their setup matters only in shift and capture, at
-# 25 MHz, so the flow drops it and keeps their hold.
+# the functional period. Sign-off times scan_en's setup in capture mode
+# against the tester's 40 ns cycle, and test_mode is static in every mode, so
+# the flow drops their setup and keeps their hold.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_corners "after the tree, before repair"

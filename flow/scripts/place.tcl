@@ -22,8 +22,9 @@ foreach {layer adjustment} $layer_adjustments {
 # fanout and fixes hold on the shift paths. Sign-off holds them per mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
 # Left free, they reach the cfg_clk registers at an arbitrary alignment of two
-# asynchronous clocks. Their setup matters only in shift and capture, at
-# 25 MHz, so the flow drops it and keeps their hold.
+# asynchronous clocks. Sign-off times scan_en's setup in capture mode against
+# the tester's 40 ns cycle, and test_mode is static in every mode, so the flow
+# drops their setup and keeps their hold.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # PORT REGISTERS

@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports {scan_en test_mode}]
-# Scan control setup is timed in shift and capture only, as in the tree stage.
+# Scan control setup is left to sign-off's capture mode, as in the tree stage.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # GLOBAL ROUTE
