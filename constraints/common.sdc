@@ -58,6 +58,9 @@ set_output_delay {*}$core_reference -max [expr {$test_share * $core_period}] $co
 set_output_delay {*}$core_reference -min 0.0 $core_test_outputs
 set_input_delay {*}$cfg_reference -max [expr {$test_share * $cfg_period}] $cfg_test_inputs
 set_input_delay {*}$cfg_reference -min 0.0 $cfg_test_inputs
+# scan_en also reaches chain 7 on cfg_clk, so it is timed against that clock as well.
+set_input_delay {*}$cfg_reference -max [expr {$test_share * $cfg_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg_reference -min 0.0 -add_delay [get_ports scan_en]
 set_output_delay {*}$cfg_reference -max [expr {$test_share * $cfg_period}] $cfg_test_outputs
 set_output_delay {*}$cfg_reference -min 0.0 $cfg_test_outputs
 
@@ -82,7 +85,11 @@ set_false_path -hold -from [get_cells {*held_write_reg *held_addr*_reg *held_wda
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells *acknowledge_synchronizer.sync_stage1_reg]
 # The synchronizer settles a sampling race on the acknowledge flag, so it has no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells *acknowledge_synchronizer.sync_stage1_reg]
-# The read data is stable before the acknowledge rises and is captured once the synchronized acknowledge is seen.
+# The read data is stable before the acknowledge rises, and the load that counts is the one at the edge that raises reg_ack on the synchronized acknowledge.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells reg_rdata*_reg]
-# The read data cannot change while the cfg domain captures it, so it has no hold requirement.
+# The read data cannot change near the edge that raises reg_ack, and a bit taken wrongly at an earlier edge is loaded again, so it has no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells reg_rdata*_reg]
+# The core domain's reset clears the acknowledge synchronizer asynchronously to cfg_clk, so only its delay is bounded.
+set_max_delay 8.0 -ignore_clock_latency -from [get_cells core_reset_sync.sync_stage2_reg] -to [get_pins {*acknowledge_synchronizer.sync_stage1_reg/RESET_B *acknowledge_sync_reg/RESET_B}]
+# The acknowledge is low while the core is in reset, so the synchronizer holds 0 across the release and has no removal requirement.
+set_false_path -hold -from [get_cells core_reset_sync.sync_stage2_reg] -to [get_pins {*acknowledge_synchronizer.sync_stage1_reg/RESET_B *acknowledge_sync_reg/RESET_B}]

@@ -89,14 +89,14 @@ module mre #(
   logic [2:0]   look_src_module;
   logic [5:0]   look_src_port;
   logic [7:0]   look_carried;
-  logic         look_gen;
+  logic         look_marked;
   logic [127:0] look_entry;
   logic         look_leave;
   logic         look_load;
   logic [FLOW_BITS-1:0] next_flow;
   logic         skid_valid;
-  logic         hold_gen0;
-  logic         hold_gen1;
+  logic         group_write;
+  logic         skid_marked;
   work_item_t   look_item;
   logic         look_group_parity;
   logic         look_loop;
@@ -104,12 +104,12 @@ module mre #(
 
   // LANES
   logic [LANES-1:0]                   lane_free;
-  logic [LANES-1:0]                   ctx_gen0;
-  logic [LANES-1:0]                   ctx_gen1;
+  logic [LANES-1:0]                   lane_marked;
   logic [LANES-1:0][CONTEXTS-1:0]     ctx_busy;
   logic [LANES-1:0][CONTEXTS-1:0][FLOW_BITS-1:0] ctx_flow;
   logic [LANES-1:0]                   wi_valid;
   work_item_t                         wi_item;
+  logic                               wi_marked;
   logic [LANES-1:0]                   req_valid;
   logic [LANES-1:0][10:0]             req_ptr;
   logic [LANES-1:0]                   req_grant;
@@ -145,20 +145,21 @@ module mre #(
 
   // REGISTER PORT AND CORE
   mre_reg_port reg_port (
-    .clk         (cfg_clk),
-    .rst_n       (cfg_reset_n),
-    .reg_req     (reg_req),
-    .reg_write   (reg_write),
-    .reg_addr    (reg_addr),
-    .reg_wdata   (reg_wdata),
-    .reg_ack     (reg_ack),
-    .reg_rdata   (reg_rdata),
-    .request     (request),
-    .held_write  (held_write),
-    .held_addr   (held_addr),
-    .held_wdata  (held_wdata),
-    .acknowledge (acknowledge),
-    .core_rdata  (core_rdata)
+    .clk          (cfg_clk),
+    .rst_n        (cfg_reset_n),
+    .core_reset_n (rst_n),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .request      (request),
+    .held_write   (held_write),
+    .held_addr    (held_addr),
+    .held_wdata   (held_wdata),
+    .acknowledge  (acknowledge),
+    .core_rdata   (core_rdata)
   );
 
   mre_reg_core #(
@@ -236,16 +237,15 @@ module mre #(
     .look_src_module (look_src_module),
     .look_src_port   (look_src_port),
     .look_carried    (look_carried),
-    .look_gen        (look_gen),
+    .look_marked     (look_marked),
     .look_entry      (look_entry),
     .look_leave      (look_leave),
     .skid_valid      (skid_valid),
     .look_load       (look_load),
     .next_flow       (next_flow),
-    .hold_gen0       (hold_gen0),
-    .hold_gen1       (hold_gen1),
-    .ctx_gen0        (ctx_gen0),
-    .ctx_gen1        (ctx_gen1),
+    .group_write     (group_write),
+    .skid_marked     (skid_marked),
+    .lane_marked     (lane_marked),
     .drain           (drain)
   );
 
@@ -256,7 +256,6 @@ module mre #(
     .src_module         (look_src_module),
     .src_port           (look_src_port),
     .carried            (look_carried),
-    .gen                (look_gen),
     .entry              (look_entry),
     .cfg_module_id      (cfg_module_id),
     .cfg_east_port      (cfg_east_port),
@@ -277,6 +276,7 @@ module mre #(
     .scan_en           (scan_en),
     .look_valid        (look_valid),
     .look_item         (look_item),
+    .look_marked       (look_marked),
     .look_group_parity (look_group_parity),
     .look_loop         (look_loop),
     .look_mismatch     (look_mismatch),
@@ -289,8 +289,9 @@ module mre #(
     .ctx_flow          (ctx_flow),
     .wi_valid          (wi_valid),
     .wi_item           (wi_item),
-    .hold_gen0         (hold_gen0),
-    .hold_gen1         (hold_gen1),
+    .wi_marked         (wi_marked),
+    .group_write       (group_write),
+    .skid_marked       (skid_marked),
     .ev_group_parity   (ev_group_parity),
     .ev_loop           (ev_loop),
     .ev_mismatch       (ev_mismatch)
@@ -304,9 +305,10 @@ module mre #(
       .scan_en        (scan_en),
       .wi_valid       (wi_valid[l]),
       .wi             (wi_item),
+      .wi_marked      (wi_marked),
+      .group_write    (group_write),
       .lane_free      (lane_free[l]),
-      .ctx_gen0       (ctx_gen0[l]),
-      .ctx_gen1       (ctx_gen1[l]),
+      .lane_marked    (lane_marked[l]),
       .ctx_busy       (ctx_busy[l]),
       .ctx_flow       (ctx_flow[l]),
       .req_valid      (req_valid[l]),

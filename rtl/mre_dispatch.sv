@@ -10,6 +10,7 @@ module mre_dispatch #(
   // PRUNED LOOKUP
   input  logic                look_valid,
   input  mre_pkg::work_item_t look_item,
+  input  logic                look_marked,
   input  logic                look_group_parity,
   input  logic                look_loop,
   input  logic                look_mismatch,
@@ -24,10 +25,11 @@ module mre_dispatch #(
   input  logic [LANES-1:0][CONTEXTS-1:0][mre_pkg::FLOW_BITS-1:0] ctx_flow,
   output logic [LANES-1:0]    wi_valid,
   output mre_pkg::work_item_t wi_item,
+  output logic                wi_marked,
 
   // DRAIN AND EVENTS
-  output logic                hold_gen0,
-  output logic                hold_gen1,
+  input  logic                group_write,
+  output logic                skid_marked,
   output logic                ev_group_parity,
   output logic                ev_loop,
   output logic                ev_mismatch
@@ -46,8 +48,6 @@ module mre_dispatch #(
   logic                  skid_load;
   logic [INDEX_BITS-1:0] pointer;   // lane searched first
   logic [INDEX_BITS-1:0] chosen;
-  logic                  handoff_valid;
-  logic                  handoff_gen;
 
   // LANE CHOICE
   // Only registers feed the choice, so the pruning logic sets the item but
@@ -135,6 +135,7 @@ module mre_dispatch #(
   assign go = any_free & ~hold;
   assign fire = (skid_valid | look_valid) & go;
   assign wi_item = skid_valid ? skid_item : look_item;
+  assign wi_marked = skid_valid ? skid_marked : look_marked;
 
   for (genvar l = 0; l < LANES; l++) begin : grants
     assign wi_valid[l] = fire & (chosen == INDEX_BITS'(l));
@@ -169,21 +170,18 @@ module mre_dispatch #(
     end
   end
 
-  // GENERATIONS HELD HERE
-  // An item handed off at the last edge is counted once more, to cover a
-  // lane that reports the new context a cycle late.
+  // MARK OF THE SKID
+  // A group write marks the item held here, and one that meets the item's
+  // move into the skid marks it on arrival.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      handoff_valid <= 1'b0;
-      handoff_gen <= 1'b0;
+      skid_marked <= 1'b0;
+    end else if (skid_load) begin
+      skid_marked <= look_marked | group_write;
     end else begin
-      handoff_valid <= fire;
-      handoff_gen <= wi_item.gen;
+      skid_marked <= skid_valid & ~go & (skid_marked | group_write);
     end
   end
-
-  assign hold_gen0 = (skid_valid & ~skid_item.gen) | (handoff_valid & ~handoff_gen);
-  assign hold_gen1 = (skid_valid & skid_item.gen) | (handoff_valid & handoff_gen);
 
   // EVENTS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -204,6 +202,7 @@ module mre_dispatch #(
   always @(posedge clk) begin
     assert ((wi_valid & (wi_valid - 1'b1)) == '0);
     assert ((wi_valid & ~lane_free) == '0);
+    assert (!skid_marked || skid_valid);
     for (int s = 0; s < SLOTS; s++) begin
       if (fire && busy[s]) begin
         assert (flows[s*FLOW_BITS +: FLOW_BITS] != wi_flow);

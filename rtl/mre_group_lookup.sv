@@ -27,7 +27,7 @@ module mre_group_lookup #(
   output logic [2:0]                    look_src_module,
   output logic [5:0]                    look_src_port,
   output logic [7:0]                    look_carried,
-  output logic                          look_gen,
+  output logic                          look_marked,
   output logic [127:0]                  look_entry,
   input  logic                          look_leave,
   input  logic                          skid_valid,
@@ -37,10 +37,9 @@ module mre_group_lookup #(
   output logic [mre_pkg::FLOW_BITS-1:0] next_flow,
 
   // DRAIN
-  input  logic                          hold_gen0,
-  input  logic                          hold_gen1,
-  input  logic [LANES-1:0]              ctx_gen0,
-  input  logic [LANES-1:0]              ctx_gen1,
+  output logic                          group_write,
+  input  logic                          skid_marked,
+  input  logic [LANES-1:0]              lane_marked,
   output logic                          drain
 );
 
@@ -50,7 +49,6 @@ module mre_group_lookup #(
   logic        read_valid;     // address latched, data on the macro output
   logic        read_command;
   logic        read_row;
-  logic        read_gen;
   logic [20:0] read_handle;
   logic [8:0]  read_group;      // bit 9 is read_row
   logic [2:0]  read_src_module;
@@ -60,7 +58,6 @@ module mre_group_lookup #(
   logic        capture_valid;  // data held next to the macro
   logic        capture_command;
   logic        capture_row;
-  logic        capture_gen;
   logic [20:0] capture_handle;
   logic [8:0]  capture_group;
   logic [2:0]  capture_src_module;
@@ -69,8 +66,10 @@ module mre_group_lookup #(
 
   logic        command_busy;   // command taken, tbl_req not yet dropped
   logic        write_done;
-  logic        generation;
-  logic        drain_again;    // a write came while draining
+  logic        read_marked;    // looked up before the last group write
+  logic        capture_marked;
+  logic        read_holds;
+  logic        marked_any;
 
   logic        issue_allowed;
   logic        command_pending;
@@ -80,7 +79,6 @@ module mre_group_lookup #(
   logic        issue;
   logic        capture_free;
   logic        capture_load;
-  logic        old_present;
 
   logic [127:0] row_dout [2];
   logic [127:0] row_entry [2];
@@ -110,7 +108,6 @@ module mre_group_lookup #(
       read_valid <= 1'b0;
       read_command <= 1'b0;
       read_row <= 1'b0;
-      read_gen <= 1'b0;
       read_handle <= 21'd0;
       read_group <= 9'd0;
       read_src_module <= 3'd0;
@@ -129,7 +126,6 @@ module mre_group_lookup #(
       end else if (head_take) begin
         read_command <= 1'b0;
         read_row <= head_data[DESC_GROUP_LSB + 9];
-        read_gen <= generation;
         read_handle <= head_data[DESC_HANDLE_LSB +: 21];
         read_group <= head_data[DESC_GROUP_LSB +: 9];
         read_src_module <= head_data[DESC_SRC_MODULE_LSB +: 3];
@@ -145,7 +141,6 @@ module mre_group_lookup #(
       capture_valid <= 1'b0;
       capture_command <= 1'b0;
       capture_row <= 1'b0;
-      capture_gen <= 1'b0;
       capture_handle <= 21'd0;
       capture_group <= 9'd0;
       capture_src_module <= 3'd0;
@@ -156,7 +151,6 @@ module mre_group_lookup #(
         capture_valid <= 1'b1;
         capture_command <= read_command;
         capture_row <= read_row;
-        capture_gen <= read_gen;
         capture_handle <= read_handle;
         capture_group <= read_group;
         capture_src_module <= read_src_module;
@@ -230,7 +224,7 @@ module mre_group_lookup #(
   assign look_src_module = capture_src_module;
   assign look_src_port = capture_src_port;
   assign look_carried = capture_carried;
-  assign look_gen = capture_gen;
+  assign look_marked = capture_marked;
   assign look_entry = capture_row ? row_entry[1] : row_entry[0];
   assign look_load = capture_load;
   assign next_flow = {read_row, read_group, read_src_module, read_src_port};
@@ -254,35 +248,36 @@ module mre_group_lookup #(
   assign tbl_rdata = look_entry;
 
   // DRAIN STATUS
-  // A write during a drain cannot flip the generation at once, or it would
-  // merge with the old one. It flips it once the old one is gone, which
-  // waits for some later lookups as well.
-  assign old_present = (read_valid & ~read_command & (read_gen != generation))
-                     | (capture_valid & ~capture_command & (capture_gen != generation))
-                     | (generation ? hold_gen0 : hold_gen1)
-                     | (generation ? |ctx_gen0 : |ctx_gen1);
+  // Each stage holding a looked-up descriptor keeps a mark, which a group
+  // write sets and which moves with the descriptor. A lookup never shares a
+  // macro cycle with a write, so one already issued has read the old entry and
+  // is marked, and one issued later enters unmarked.
+  assign group_write = command_write;
+  assign read_holds = read_valid & ~read_command;
+  assign marked_any = read_marked | capture_marked | skid_marked | (|lane_marked);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      generation <= 1'b0;
+      read_marked <= 1'b0;
+      capture_marked <= 1'b0;
       drain <= 1'b0;
-      drain_again <= 1'b0;
     end else begin
-      if (command_write) begin
-        if (!drain) begin
-          generation <= ~generation;
-          drain <= 1'b1;
-        end else begin
-          drain_again <= 1'b1;
-        end
-      end else if (drain && !old_present) begin
-        if (drain_again) begin
-          generation <= ~generation;
-          drain_again <= 1'b0;
-        end else begin
-          drain <= 1'b0;
-        end
+      read_marked <= read_holds & ~capture_load & (read_marked | group_write);
+      if (capture_load) begin
+        capture_marked <= read_holds & (read_marked | group_write);
+      end else begin
+        capture_marked <= ~capture_free & (capture_marked | group_write);
       end
+      drain <= group_write | marked_any;
+    end
+  end
+
+  // Mark rules
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!read_marked || read_holds);
+      assert (!capture_marked || look_valid);
+      assert (!marked_any || drain);
     end
   end
 

@@ -52,7 +52,6 @@ package mre_pkg;
     logic stack1_valid;
     logic [5:0] stack1_port;
     logic [7:0] stack1_bitmap;
-    logic gen;
   } work_item_t;
 
 endpackage

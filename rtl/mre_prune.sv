@@ -6,7 +6,6 @@ module mre_prune (
   input  logic [2:0]                src_module,
   input  logic [5:0]                src_port,
   input  logic [7:0]                carried,
-  input  logic                      gen,
   input  logic [127:0]              entry,
 
   // CONFIGURATION
@@ -98,7 +97,6 @@ module mre_prune (
     item.stack1_valid = east_copy & west_copy;
     item.stack1_port = cfg_west_port;
     item.stack1_bitmap = west_bitmap;
-    item.gen = gen;
   end
 
 endmodule

@@ -159,10 +159,10 @@ module mre_reg_core #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_rdata <= 32'd0;
-    end else if (start) begin
+  // No reset, because the cfg domain may be capturing it when a core reset
+  // arrives. It changes only when an access is made.
+  always_ff @(posedge clk) begin
+    if (start) begin
       core_rdata <= held_write ? 32'd0 : read_value;
     end
   end

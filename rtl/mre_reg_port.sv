@@ -2,6 +2,7 @@
 module mre_reg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_reset_n, // core domain reset, after its synchronizer
 
   // REGISTER PINS
   input  logic        reg_req,
@@ -20,14 +21,21 @@ module mre_reg_port (
   input  logic [31:0] core_rdata
 );
 
+  logic acknowledge_reset_n;
   logic acknowledge_sync;
   logic [1:0] settled; // ones shifted in after reset
   logic take;
 
   // ACKNOWLEDGE SYNCHRONIZER
+  // A core reset clears the synchronizer at once, so an acknowledge already
+  // inside it cannot raise reg_ack for an access that the reset undid. The
+  // acknowledge is 0 while the core is in reset, so the release needs no
+  // synchronizing here.
+  assign acknowledge_reset_n = rst_n & core_reset_n;
+
   mre_sync acknowledge_synchronizer (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (acknowledge_reset_n),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
@@ -72,9 +80,15 @@ module mre_reg_port (
         request <= 1'b0;
       end
 
+      // The read data is loaded in every cycle until reg_ack rises, not on the
+      // synchronized acknowledge, because a core reset can clear that at any
+      // instant and a load enabled by it could take only some of the bits.
+      if (request && !reg_ack) begin
+        reg_rdata <= core_rdata;
+      end
+
       if (request && !reg_ack && acknowledge_sync) begin
         reg_ack <= 1'b1;
-        reg_rdata <= core_rdata;
       end else if (reg_ack && !request && !acknowledge_sync) begin
         reg_ack <= 1'b0;
       end

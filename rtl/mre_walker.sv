@@ -9,9 +9,10 @@ module mre_walker
   // WORK ITEM
   input  logic                   wi_valid,
   input  work_item_t             wi,
+  input  logic                   wi_marked,
+  input  logic                   group_write,
   output logic                   lane_free,
-  output logic                   ctx_gen0,
-  output logic                   ctx_gen1,
+  output logic                   lane_marked,
   output logic [CONTEXTS-1:0]    ctx_busy,
   output logic [CONTEXTS-1:0][FLOW_BITS-1:0] ctx_flow,
 
@@ -136,6 +137,7 @@ module mre_walker
   // while its final entry sits in the expander, because its flow tag must
   // stay valid for the dispatch until then.
   logic [CONTEXTS-1:0] busy;
+  logic [CONTEXTS-1:0] marked;         // looked up before the last group write
   logic [CONTEXTS-1:0] need;           // pointer waits for the request register
   logic [CONTEXTS-1:0] stack0_pending;
   logic [CONTEXTS-1:0] stack1_pending;
@@ -152,7 +154,6 @@ module mre_walker
   logic [7:0]       ctx_stack0_bitmap [CONTEXTS];
   logic [5:0]       ctx_stack1_port [CONTEXTS];
   logic [7:0]       ctx_stack1_bitmap [CONTEXTS];
-  logic             ctx_gen [CONTEXTS];
   logic [10:0]      ctx_ptr [CONTEXTS];
   logic [10:0]      ctx_count [CONTEXTS];
   entry_t           slot [CONTEXTS];
@@ -181,11 +182,8 @@ module mre_walker
   // LANE STATUS
   always_comb begin
     lane_free = ~&busy;
-    ctx_gen0 = 1'b0;
-    ctx_gen1 = 1'b0;
+    lane_marked = |marked;
     for (int c = 0; c < CONTEXTS; c++) begin
-      ctx_gen0 = ctx_gen0 | (busy[c] & ~ctx_gen[c]);
-      ctx_gen1 = ctx_gen1 | (busy[c] & ctx_gen[c]);
       ctx_flow[c] = {ctx_group[c], ctx_src_module[c], ctx_src_port[c]};
     end
     ctx_busy = busy;
@@ -393,7 +391,6 @@ module mre_walker
     logic [7:0]  stack0_bitmap;
     logic [5:0]  stack1_port;
     logic [7:0]  stack1_bitmap;
-    logic        gen;
     logic [10:0] ptr;
     logic [10:0] count;
     entry_t      buffer;
@@ -411,7 +408,6 @@ module mre_walker
         stack0_bitmap <= '0;
         stack1_port <= '0;
         stack1_bitmap <= '0;
-        gen <= 1'b0;
       end else begin
         handle <= wi.handle;
         group <= wi.group;
@@ -423,7 +419,6 @@ module mre_walker
         stack0_bitmap <= wi.stack0_bitmap;
         stack1_port <= wi.stack1_port;
         stack1_bitmap <= wi.stack1_bitmap;
-        gen <= wi.gen;
       end
     end
 
@@ -460,7 +455,6 @@ module mre_walker
     assign ctx_stack0_bitmap[c] = stack0_bitmap;
     assign ctx_stack1_port[c] = stack1_port;
     assign ctx_stack1_bitmap[c] = stack1_bitmap;
-    assign ctx_gen[c] = gen;
     assign ctx_ptr[c] = ptr;
     assign ctx_count[c] = count;
     assign slot[c] = buffer;
@@ -470,6 +464,7 @@ module mre_walker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= '0;
+      marked <= '0;
       need <= '0;
       stack0_pending <= '0;
       stack1_pending <= '0;
@@ -481,10 +476,12 @@ module mre_walker
         slot_valid[c] <= (slot_valid[c] & ~slot_taken[c]) | slot_write[c];
         if (load[c]) begin
           busy[c] <= 1'b1;
+          marked[c] <= wi_marked | group_write;
           stack0_pending[c] <= wi.stack0_valid;
           stack1_pending[c] <= wi.stack1_valid;
           release_pending[c] <= ~wi.walk & ~wi.stack0_valid & ~wi.stack1_valid;
         end else begin
+          marked[c] <= marked[c] | (busy[c] & group_write);
           if (direct_take & direct_pick[c]) begin
             if (stack0_pending[c]) begin
               stack0_pending[c] <= 1'b0;
@@ -495,10 +492,12 @@ module mre_walker
             end
             if (direct_last) begin
               busy[c] <= 1'b0;
+              marked[c] <= 1'b0;
             end
           end
           if (exp_done & expander.ends_walk & (exp_ctx == CTX_BITS'(c))) begin
             busy[c] <= 1'b0;
+            marked[c] <= 1'b0;
           end
         end
       end
@@ -621,6 +620,7 @@ module mre_walker
     if (rst_n) begin
       assert (ret_valid == tag_e6_valid);
       assert (!wi_valid || lane_free);
+      assert ((marked & ~busy) == '0);
       assert ((req_pick & (req_pick - 1'b1)) == '0);
       assert ((req_pick & in_flight & ~arrive) == '0);
       assert ((slot_write & slot_valid) == '0);
