@@ -8,6 +8,7 @@ module mre_tb;
   localparam int QUEUE_DEPTH = 256;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam int MAX_ERRORS = 20;
+  localparam int READ_BOUND_CFG_CYCLES = 20;  // group table read with lookups held behind a stalled flow
 
   // REGISTER MAP
   localparam logic [9:0] CTRL = 10'h000;
@@ -164,6 +165,8 @@ module mre_tb;
   int mask_free_after_ack;  // descriptors left a choice of mask by the latest mask write's reg_ack
   int mask_narrowed;        // descriptors with entries that the latest mask write's reg_ack bound to the new mask
   longint mask_ack_edge;    // core_clk edge before the latest mask write's reg_ack rose
+  bit ack_reset_checked;    // reg_ack must not rise while core_rst_n is low
+  int ack_rises;
 
   // Flow order: a flow is one source module, source port and group, keyed by descriptor bits 26:8
   int flow_open[int][$];          // handles in acceptance order, until their last record
@@ -638,6 +641,7 @@ module mre_tb;
 
   // REGISTER HANDSHAKE MONITOR
   logic previous_ack;
+  logic previous_req;
   logic [31:0] previous_rdata;
   int cfg_reset_edges;
 
@@ -648,7 +652,7 @@ module mre_tb;
         fail("reg_ack is not low while the cfg domain is in reset");
     end else if (judging) begin
       cfg_reset_edges = 0;
-      if (reg_ack && !previous_ack && !reg_req)
+      if (reg_ack && !previous_ack && !previous_req)
         fail("reg_ack rose without a request");
       if (!reg_ack && previous_ack && reg_req)
         fail("reg_ack fell while reg_req was still high");
@@ -658,7 +662,14 @@ module mre_tb;
         fail("a register request was acknowledged while the core domain was in reset");
     end
     previous_ack = cfg_rst_n ? reg_ack : 1'b0;
+    previous_req = reg_req;
     previous_rdata = reg_rdata;
+  end
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    if (judging && ack_reset_checked && core_rst_n !== 1'b1)
+      fail("reg_ack rose while core_rst_n was low");
   end
 
   // TEST SUITE
@@ -740,6 +751,29 @@ module mre_tb;
 
     task reg_read_word(input logic [9:0] address, output logic [31:0] data);
       reg_access(1'b0, address, 32'd0, data);
+    endtask
+
+    // A read raised at once, not at the next cfg_clk falling edge
+    task reg_read_now(input logic [9:0] address, output logic [31:0] data);
+      int waited;
+      reg_req = 1'b1;
+      reg_write = 1'b0;
+      reg_addr = address;
+      reg_wdata = 32'd0;
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < 200);
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("no reg_ack for read of 0x%03h", address));
+        @(negedge cfg_clk);
+        reg_req = 1'b0;
+        data = 'x;
+        return;
+      end
+      data = reg_rdata;
+      drop_request(address, 200);
     endtask
 
     task reg_expect(input logic [9:0] address, input logic [31:0] expected, input string what);
@@ -1658,65 +1692,206 @@ module mre_tb;
       wait_idle();
     endtask
 
-    // A walk looked up before two group writes and a walk looked up after both, each stalled on its own lane.
-    // Only the first may hold drain, so STATUS reads 0 eight cycles after its last record. Release 1.0's RTL keeps
-    // drain set until the later walk ends too, so this run fails on it and stays out of the sign-off list.
+    // D1, looked up before two writes of group 3, and D3, looked up after both, stop on two lanes with every
+    // credit held. Only D1 may hold drain, so a STATUS read raised 12 cycles after D1's last record reads 0 while
+    // D3 is still held.
     task test_drain_later_lookup();
       logic [47:0] walk;
       logic [47:0] later;
+      logic [20:0] handle;
+      logic [20:0] later_handle;
+      logic [31:0] status;
+      longint last_edge;
       int head;
       int lane;
       int later_lane;
       int waited;
 
       configure_plain(3'd0);
-      build_list(2, 20, 20, PORTS, head);
-      write_group(320, group_entry(8'h01, head, 3'd0));
-      write_group(321, group_entry(8'h01, head, 3'd0));
-      write_group(322, group_entry(8'h01, head, 3'd0));
+      build_list(10, 4, 6, PORTS, head);
+      write_group(1, group_entry(8'h01, head, 3'd0));
+      build_list(1, 1, 1, PORTS, head);
+      write_group(3, group_entry(8'h01, head, 3'd0));
       enable(1);
       drain_wait_clear("before the walks");
 
+      // D1 looked up and stopped
+      keep_finished = 1;
       credit_hold = '1;
-      walk = spread(320);
+      walk = spread(1);
+      handle = walk[47:27];
       send(walk);
       wait_cycles(60);
-      if (!inflight.exists(walk[47:27])) begin
-        fail("the first walk did not stall");
+      if (!inflight.exists(handle) || inflight[handle].position != CREDITS) begin
+        fail($sformatf("D1 did not stop after %0d records", CREDITS));
         credit_hold = '0;
         wait_idle();
         return;
       end
-      lane = inflight[walk[47:27]].lane;
-      write_group(321, model.group_table[321]);
-      write_group(322, model.group_table[322]);
+      lane = inflight[handle].lane;
 
-      // Later descriptors until one stalls outside the first walk's lane
+      // W1 and W2, the second while drain reads 1
+      write_group(3, model.group_table[3]);
+      drain_expect(1'b1, "drain after the first write of group 3");
+      write_group(3, model.group_table[3]);
+
+      // D3 from another source port, sent again until one stops outside D1's lane
       later_lane = lane;
       for (int i = 0; i < 12 && later_lane == lane; i++) begin
-        later = spread(320);
+        later = spread(1);
+        later_handle = later[47:27];
         send(later);
         wait_cycles(40);
-        if (inflight.exists(later[47:27]))
-          later_lane = inflight[later[47:27]].lane;
+        if (inflight.exists(later_handle) && inflight[later_handle].position == CREDITS)
+          later_lane = inflight[later_handle].lane;
       end
       if (later_lane == lane) begin
-        fail("no later walk stalled outside the first walk's lane");
+        fail("no walk looked up after the writes stopped outside D1's lane");
+        credit_hold = '0;
+        wait_idle();
+        return;
+      end
+      drain_expect(1'b1, "drain with D1 held");
+
+      // D1 ends at edge L, and STATUS is read from edge L + 12
+      credit_hold[lane] = 1'b0;
+      waited = 0;
+      while (inflight.exists(handle) && waited < 400) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (inflight.exists(handle) || !finished.exists(handle)) begin
+        fail("D1 did not end after its credits came back");
       end else begin
-        drain_expect(1'b1, "drain with the first walk held");
-        credit_hold[lane] = 1'b0;
-        waited = 0;
-        while (inflight.exists(walk[47:27]) && waited < 400) begin
-          wait_cycles(1);
-          waited++;
+        last_edge = finished[handle].last_edge;
+        while (cycle < last_edge + 12) begin
+          @(posedge core_clk);
+          #0.1;
         end
-        if (inflight.exists(walk[47:27]))
-          fail("the first walk did not end after its credits came back");
-        wait_cycles(8);
-        drain_expect(1'b0, "drain 8 cycles after the last record of the only walk looked up before the writes");
+        reg_read_now(STATUS, status);
+        if (status !== 32'd0)
+          fail($sformatf("STATUS read from 12 cycles after D1's last record reads 0x%08h, expected 0", status));
+        if (!inflight.exists(later_handle) || inflight[later_handle].position != CREDITS)
+          fail("D3 did not stay held on its lane");
       end
       credit_hold = '0;
       wait_idle();
+    endtask
+
+    // GROUP TABLE READS BEHIND HELD LOOKUPS
+    // Raises a group table read and checks reg_ack by cfg_clk edge READ_BOUND_CFG_CYCLES after reg_req rose. The
+    // request stays up when it is late, so that the caller can return the credits and close the handshake.
+    task bounded_group_read(input int group, input string what);
+      int found;
+      @(negedge cfg_clk);
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = COMMAND;
+      reg_wdata = {14'd0, 1'b1, 1'b0, 5'd0, 11'(group)};
+      edge_of_rise(1'b1, READ_BOUND_CFG_CYCLES, found);
+      if (found == 0)
+        fail($sformatf("%s: no reg_ack for the read of group %0d within %0d cfg_clk cycles", what, group,
+                       READ_BOUND_CFG_CYCLES));
+      else
+        $display("%s: group read acknowledged at cfg_clk edge %0d after reg_req rose", what, found);
+    endtask
+
+    task finish_group_read(input int group, input string what);
+      logic [127:0] entry;
+      logic [31:0] word;
+      int waited;
+      waited = 0;
+      while (reg_ack !== 1'b1 && waited < 5000) begin
+        @(posedge cfg_clk);
+        waited++;
+      end
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("%s: no reg_ack for the read of group %0d after the credits came back", what, group));
+        @(negedge cfg_clk);
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_rdata !== 32'd0)
+        fail($sformatf("%s: reg_rdata is 0x%08h after a write of COMMAND", what, reg_rdata));
+      drop_request(COMMAND, 200);
+      for (int w = 0; w < 4; w++) begin
+        reg_read_word(STAGE0 + 10'(w), word);
+        entry[32*w +: 32] = word;
+        stage_shadow[w] = word;
+      end
+      if (entry !== model.group_table[group])
+        fail($sformatf("%s: staging holds %032h after the read of group %0d, expected %032h", what, entry, group,
+                       model.group_table[group]));
+    endtask
+
+    // A walk held on its lane by credits holds a later descriptor of its flow, and the lookups behind that one
+    // fill the group read stages. A group table read must still be made.
+    task test_group_read_stall();
+      localparam logic [2:0] MODULE_ID = 3'd4;
+      logic [47:0] first;
+      logic [47:0] second;
+      int head;
+      int lane;
+      int waited;
+      int previous;
+
+      configure_plain(MODULE_ID);
+      for (int g = 0; g < 8; g++) begin
+        build_list(10, 6, 6, PORTS, head);
+        write_group(g, group_entry(8'd1 << MODULE_ID, head, MODULE_ID));
+      end
+      enable(1);
+
+      // A stops after CREDITS records on its lane, and the other lanes get credits
+      credit_hold = '1;
+      first = front_port(0, 30);
+      send(first);
+      waited = 0;
+      while ((!inflight.exists(first[47:27]) || inflight[first[47:27]].lane < 0) && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!inflight.exists(first[47:27]) || inflight[first[47:27]].lane < 0) begin
+        fail("the first descriptor of group 0 presented no record");
+        credit_hold = '0;
+        wait_idle();
+        return;
+      end
+      lane = inflight[first[47:27]].lane;
+      credit_hold = LANES'(1) << lane;
+      wait_cycles(60);
+      if (!inflight.exists(first[47:27]) || inflight[first[47:27]].position != CREDITS)
+        fail($sformatf("the first descriptor of group 0 did not stop at %0d records on lane %0d", CREDITS, lane));
+
+      // B waits for A, and ten lookups of groups 1 to 7 wait behind B
+      second = front_port(0, 30);
+      send(second);
+      for (int i = 0; i < 10; i++)
+        send(front_port(1 + i % 7, i));
+      wait_cycles(600);
+      if (pending.size() != 0)
+        fail("descriptors behind the held flow were not accepted");
+      bounded_group_read(5, "one lane held");
+      credit_hold = '0;
+      finish_group_read(5, "one lane held");
+      wait_idle();
+
+      // Every lane held and the queue full
+      credit_hold = '1;
+      for (int i = 0; i < QUEUE_DEPTH + 80; i++)
+        send(spread(0, 8));
+      waited = 0;
+      while (waited < 60) begin
+        previous = accepted_count;
+        wait_cycles(1);
+        waited = (accepted_count == previous) ? waited + 1 : 0;
+      end
+      if (qm_desc_ready !== 1'b0 || pending.size() == 0)
+        fail("the queue did not fill with every lane held");
+      bounded_group_read(6, "every lane held, queue full");
+      credit_hold = '0;
+      finish_group_read(6, "every lane held, queue full");
+      wait_idle(60000, "full queue");
     endtask
 
     task test_updates();
@@ -1890,6 +2065,9 @@ module mre_tb;
       drain_behind_lanes("second held round");
       drain_behind_stream("second stream round");
       check_counters("updates");
+
+      // A walk looked up after two writes, held while an earlier one ends
+      test_drain_later_lookup();
     endtask
 
     task wait_done(input logic [20:0] handles[$], input int timeout, input string what);
@@ -2291,6 +2469,9 @@ module mre_tb;
       credit_hold = '0;
       wait_idle(40000, "full queue");
       check_counters("credits");
+
+      // Group table reads while lookups wait behind held lanes
+      test_group_read_stall();
     endtask
 
     // CORE RESET
@@ -2496,6 +2677,9 @@ module mre_tb;
       enable_on = 1;
       test_mode = 1'b0;
 
+      // Register requests cut at every phase
+      test_reset_handshake();
+
       // NO CHECK OF THE LIST CAPTURE RESET
       // The reset of a list bank's capture register (mre_list_bank, rdata) can't be seen at any output with
       // scan_en at 0. Without its reset the register loads DOUT at every edge, so it differs from the reset design
@@ -2519,6 +2703,174 @@ module mre_tb;
       // reset too, from ctx_count, which is reset, and it is read only with ret_valid (through arrive,
       // exp_from_return and ev_walk_limit). ret_valid rises no sooner than four edges after a reset ends, since a
       // list read must be requested, granted and returned first, and in_at_limit has been reloaded by then.
+    endtask
+
+    // REGISTER REQUESTS CUT BY A CORE RESET
+    task core_reset_pulse();
+      @(posedge core_clk);
+      #(period_ns * 0.3);
+      core_rst_n = 1'b0;
+      wait_cycles(4);
+      #(period_ns * 0.45);
+      core_rst_n = 1'b1;
+      wait_cycles(8);
+    endtask
+
+    // Waits for a cfg_clk falling edge at least 1 ns away from the core_clk rising edges, modulo half a core_clk
+    // period, so that a reset placed in half-period steps from it never meets a core_clk edge in one time step.
+    task request_edge();
+      real half;
+      real phase;
+      half = period_ns / 2.0;
+      do begin
+        @(negedge cfg_clk);
+        phase = $realtime - $floor($realtime / half) * half;
+      end while (phase < 1.0 || phase > half - 1.0);
+    endtask
+
+    // An access of MASK5 with core_rst_n low for length core_clk cycles from offset ns after reg_req rises. The
+    // master samples reg_ack at each cfg_clk rising edge and drops reg_req at the next falling edge. A prompt
+    // master samples just after the edge, so reg_req falls half a cycle after reg_ack rises, which the handshake
+    // allows although a master clocked by cfg_clk can't do it.
+    // A write not acknowledged when the reset starts must be made after it, at core_clk edge 5, and one already
+    // acknowledged may be made again. A read not acknowledged must return the reset value 0, and one already
+    // acknowledged keeps the value captured with reg_ack.
+    task reset_step(input bit write, input bit prompt, input int length, input real offset, output bit lost);
+      localparam logic [9:0] TARGET = MASK0 + 5;
+      logic [31:0] value;
+      logic [31:0] observed;
+      logic [31:0] readback;
+      bit acknowledged_first;
+      bit acknowledged;
+      int rises;
+      int waited;
+      int found;
+      string what;
+
+      value = write ? 32'h0000_A271 : 32'h0000_5C3E;
+      what = write ? "write" : "read";
+      if (prompt)
+        what = {"prompt ", what};
+      what = $sformatf("%s cut %0.2f ns after reg_req rose, core_rst_n low for %0d cycles", what, offset, length);
+      lost = 0;
+      core_reset_pulse();
+      if (!write)
+        reg_write_word(TARGET, value);
+
+      request_edge();
+      rises = ack_rises;
+      reg_req = 1'b1;
+      reg_write = write;
+      reg_addr = TARGET;
+      reg_wdata = write ? value : $urandom;
+      acknowledged_first = 0;
+      acknowledged = 0;
+      found = 3;
+      fork
+        begin
+          #(offset);
+          acknowledged_first = ack_rises != rises;
+          core_rst_n = 1'b0;
+          #(period_ns * length);
+          core_rst_n = 1'b1;
+          if (!acknowledged_first) begin
+            wait_cycles(5);
+            edge_of_rise(1'b1, 6, found);
+          end
+        end
+        begin
+          waited = 0;
+          do begin
+            @(posedge cfg_clk);
+            if (prompt)
+              #1;
+            waited++;
+          end while (reg_ack !== 1'b1 && waited < 200);
+          acknowledged = reg_ack === 1'b1;
+          observed = reg_rdata;
+          drop_request(TARGET, 200);
+        end
+      join
+      if (!acknowledged)
+        fail($sformatf("%s: no reg_ack", what));
+      else if (found != 3)
+        fail($sformatf("%s: reg_ack rose at cfg_clk edge %0d after core_clk edge 5 past the reset, expected 3", what,
+                       found));
+
+      // Read back after the reset, before any other write
+      reg_read_word(TARGET, readback);
+      if (write) begin
+        if (!acknowledged_first && readback !== value) begin
+          lost = 1;
+          fail($sformatf("%s before reg_ack: MASK5 reads 0x%08h, the write was not made after the reset", what,
+                         readback));
+        end else if (readback !== value && readback !== 32'd0) begin
+          fail($sformatf("%s after reg_ack: MASK5 reads 0x%08h, neither 0 nor 0x%08h", what, readback, value));
+        end
+      end else begin
+        if (acknowledged && observed !== (acknowledged_first ? value : 32'd0))
+          fail($sformatf("%s %s reg_ack: the read returned 0x%08h, expected 0x%08h", what,
+                         acknowledged_first ? "after" : "before", observed, acknowledged_first ? value : 32'd0));
+        if (readback !== 32'd0)
+          fail($sformatf("%s: MASK5 reads 0x%08h after the core reset", what, readback));
+      end
+    endtask
+
+    task test_reset_handshake();
+      int lengths[2];
+      int steps;
+      int failed;
+      int lost_writes;
+      int errors_before;
+      bit lost;
+      real start;
+      real ack_at;
+      real closed_at;
+
+      ack_reset_checked = 1;
+      lengths = '{2, 10};
+
+      // Undisturbed write, to size the sweep up to the end of the handshake
+      request_edge();
+      start = $realtime;
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = MASK0 + 5;
+      reg_wdata = 32'h0000_A271;
+      fork
+        begin
+          wait (reg_ack === 1'b1);
+          ack_at = $realtime - start;
+        end
+        begin
+          @(posedge cfg_clk);
+          while (reg_ack !== 1'b1)
+            @(posedge cfg_clk);
+          drop_request(MASK0 + 5, 200);
+        end
+      join
+      closed_at = $realtime - start;
+      steps = int'($ceil((closed_at + CFG_PERIOD_NS) / (period_ns / 2.0)));
+      $display("%s: reg_ack at %0.1f ns, handshake closed at %0.1f ns, %0d offsets", test_name, ack_at, closed_at,
+               steps);
+
+      // Every offset in half core_clk cycles, both reset lengths, writes then reads, with both masters
+      for (int prompt = 0; prompt < 2; prompt++) begin
+        failed = 0;
+        lost_writes = 0;
+        for (int write = 1; write >= 0; write--)
+          foreach (lengths[k])
+            for (int step = 0; step < steps; step++) begin
+              errors_before = errors;
+              reset_step(1'(write), 1'(prompt), lengths[k], step * period_ns / 2.0, lost);
+              lost_writes += lost;
+              if (errors != errors_before)
+                failed++;
+            end
+        $display("%s: %0d accesses cut by a core reset, prompt master %0d: %0d failed, %0d writes lost", test_name,
+                 4 * steps, prompt, failed, lost_writes);
+      end
+      ack_reset_checked = 0;
     endtask
 
     // CFG RESET
@@ -3231,7 +3583,10 @@ module mre_tb;
     mask_free_after_ack = 0;
     mask_narrowed = 0;
     mask_ack_edge = 0;
+    ack_reset_checked = 0;
+    ack_rises = 0;
     previous_ack = 0;
+    previous_req = 0;
     previous_rdata = 0;
     credit_hold = '0;
     credit_delay_min = 1;
@@ -3292,6 +3647,8 @@ module mre_tb;
       "port_mask": suite.test_port_mask();
       "mask_reset": suite.test_mask_reset();
       "drain_later_lookup": suite.test_drain_later_lookup();
+      "reset_handshake": suite.test_reset_handshake();
+      "group_read_stall": suite.test_group_read_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
