@@ -75,9 +75,9 @@ second needed no change, and the others changed the interface or the plan.
      - serious
      - A descriptor starts only once every earlier descriptor of its flow has presented its last record. Each context keeps a flow tag and stays busy until its last record, and the dispatch holds a descriptor whose flow is still in a lane. The latency bounds hold only with no earlier descriptor of the flow in progress.
      - ``credits`` (second descriptor of a flow held while other lanes have credit), the flow-order check of every run, ``workload`` (at least 4.0 copies per cycle), flow-tag assertions in the RTL
-   * - Walk D of generation 0 is stalled on credit. Group A is written (drain set), then group B before any new descriptor, then no traffic. Drain must stay set until D's last record, although no descriptor of the new generation exists.
+   * - Walk D is stalled on credit. Group A is written (drain set), then group B before any new descriptor, then no traffic. Drain must stay set until D's last record.
      - serious as reported
-     - None needed. The second write is noted and flips the generation only once D is gone, so drain clears after D's last record.
+     - None needed. Each write marks every descriptor looked up before it, D included, so drain clears after D's last record.
      - ``updates`` (two writes behind a held walk)
    * - A frame returns round the ring to the module where it entered the stack. If the queue manager put the frame's first ingress port in the source port, the descriptor would look like front-port traffic and be copied round the ring again.
      - serious
@@ -154,3 +154,56 @@ of release 1.1 (``make signoff`` from an empty build folder at 5149853),
 which built both revisions byte-equal to r25's and r26's and ended with
 SIGNOFF PASS for both. r24 and r27, earlier clean runs, ended with their
 sessions before the last sign-off.
+
+Release 1.2: repairs, laid out anew
+-----------------------------------
+
+Release 1.2 repairs three faults of the RTL and one timing check: a write
+lost when a core reset met its acknowledge in flight, a group-table read
+held by lookups waiting behind a credit stall, ``STATUS.drain`` waiting for
+lookups made after a further group write, and ``scan_en``'s change between
+the last shift and the capture edge, which no mode timed. The block is laid
+out again from one RTL with the mask and the repairs, on release 1.0's
+floorplan, outline, pins, macro places, power grid and flow. The plan of the
+repairs was reviewed in the same way before the layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 30 26
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1. A core reset that clears the acknowledge synchronizer inside the setup window of the cfg_clk edge at which ``reg_ack`` would rise can leave ``reg_ack`` and the read data's load enable metastable, so ``reg_rdata`` could load only some bits.
+     - serious
+     - ``reg_rdata`` loads ``core_rdata`` at every edge while a request is open and ``reg_ack`` is low, from registers of its own domain, so no enable that the reset reaches selects which bits load. ``core_rdata`` has no reset and changes only when an access is made. The specification states that a core reset reaches the port within 20 ns of its assertion, and a request acknowledged before then may be made again after the reset.
+     - ``core_reset`` run (reset swept over every phase of an open read and write); the ``crossings`` check (qualified read data, reset entry of the synchronizer)
+   * - F2. Software writes ``CTRL.enable`` as its last set-up step, and a core reset meets that write with ``reg_req`` still high. The write is made again after the reset and enables the engine with undefined tables.
+     - serious as reported
+     - No change to the rule, which the specification already stated: a request open at a core reset is made after it. The integration notes have software assert ``core_rst_n`` only with no register request open.
+     - integration notes
+   * - F3. The clear of the acknowledge synchronizer from the core reset synchronizer is a crossing that no entry lists.
+     - minor
+     - A ``reset`` entry from ``core_reset_sync.sync_stage2_reg`` to the two synchronizer stages, with its reason, and a bounded delay with no hold check in the constraints.
+     - ``crossings`` check at sign-off
+   * - F4. A read followed by a write: if the cfg side copied ``core_rdata`` on every acknowledge and the core loaded it only on reads, a write would return the earlier read's data.
+     - minor
+     - ``core_rdata`` loads at every access made, 0 for a write, as before.
+     - ``registers`` run
+   * - F5. A 128-bit command capture register per group-table row sends 128 more wires out of each channel-1 strip, about 420 nets through a mouth sized for 290, and adds 256 flops past the size estimate.
+     - serious
+     - The command read uses the row's lookup capture register. A lookup whose data it displaces, in the read stage or the capture stage of the same row, is read again from its own registers, oldest first, before any new lookup.
+     - ``credits`` run (group-table read behind a credit-stalled walk, with its bound); size check; global route of the layout run
+   * - F6. A command at the group table in the cycle a bypassed descriptor would be read delays its first copy, and the latency conditions do not exclude it. A capture stage that frees at the edge of the command read must not be read again.
+     - minor
+     - The latency conditions exclude table commands. The repeat read applies only to a lookup not captured at the command's edge.
+     - assertions in the group lookup; ``credits`` run
+   * - F7. A group write at the edge where a context loads its last record into the output register sets a mark that nothing clears, so ``STATUS.drain`` stays 1.
+     - minor
+     - The clear wins: a context's mark clears at the edge that frees it, whatever the write does.
+     - assertion that a mark is held only by a busy context; ``updates`` run
+   * - F8. In capture mode ``scan_en`` reaches chain 7 on cfg_clk. With an input delay against core_clk only, that path is an unlisted crossing and its hold goes untimed.
+     - minor
+     - ``scan_en`` has input delays against both clocks.
+     - capture-mode timing and the ``crossings`` check at sign-off

@@ -125,6 +125,13 @@ Analytical Global Placement (TAN)", and buffering long wires were not run.
 Port mask ECO (release 1.1)
 ===========================
 
+Release 1.2 lays the block out again from one RTL that holds the mask, so
+make no longer runs this ECO. Its scripts in ``eco/mask/`` and the
+configurations ``signoff/mre_mask.toml`` and ``signoff/mre_r120_mask.toml``
+stay in the tree outside the build and CI, and run at commit 130dc1e, the
+last commit of release 1.1. The section below describes them as they ran
+there.
+
 Release 1.1 adds the egress port mask (``PORT_DISABLE0`` and
 ``PORT_DISABLE1``, doc/interface.rst of the patched tree) to both routed
 revisions by functional ECO: ``mre-mask`` on the 115 MHz base and

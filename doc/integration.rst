@@ -237,6 +237,11 @@ its state would wait forever for last records and later overrun the credits.
 ``qm_desc_ready`` stays low from the reset until software enables the engine
 again. A cfg reset alone touches only the register port.
 
+Software should assert ``core_rst_n`` only while no register request is
+open. A request open at a core reset is made again after the reset
+(doc/interface.rst, Resets), and a write that sets ``CTRL.enable`` would
+then enable the engine before the tables have been rewritten.
+
 Scan capture across the clock domains
 -------------------------------------
 
@@ -247,7 +252,8 @@ keep to these rules:
 - In each pattern it pulses the capture clock of one domain only, and never
   ``core_clk`` and ``cfg_clk`` in the same capture cycle.
 - It leaves at least one 40 ns cycle between the last shift edge and the
-  capture pulse.
+  capture pulse, and changes ``scan_en`` in that cycle. Capture mode times
+  ``scan_en`` to every scan enable, clock gate and SRAM enable within it.
 - It holds ``core_rst_n`` and ``cfg_rst_n`` at a fixed level from the last
   shift edge to the end of capture, and changes them only in tester cycles
   without a clock pulse, at least one 40 ns cycle before the next pulse.
@@ -270,6 +276,10 @@ every mode, capture included:
    * - acknowledge flag into the cfg domain's acknowledge synchronizer
      - ``set_max_delay`` 8 ns
      - not timed
+   * - core domain's reset (after its synchronizer) to the clear of the
+       acknowledge synchronizer
+     - ``set_max_delay`` 8 ns
+     - not timed (no removal)
    * - core read data into ``reg_rdata``
      - ``set_max_delay`` 8 ns
      - not timed

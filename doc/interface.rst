@@ -8,10 +8,7 @@ copy record per copy on ``LANES`` credit-based enqueue lanes. This page is the
 behaviour seen at the ports and registers, and the testbench is written from
 it. ``LANES`` is 5.
 
-This is the specification of release 1.1, which adds the egress port mask
-(``PORT_DISABLE0`` and ``PORT_DISABLE1``). Release 1.0 has no such registers,
-its addresses 0x030 and 0x031 read 0 and ignore writes, and it behaves
-exactly as release 1.1 with both registers at 0.
+This is the specification of release 1.2.
 
 Ports
 -----
@@ -191,9 +188,14 @@ stack source port, and the loop guard drops it.
 
 ``qm_desc_ready`` is low while the core domain is in reset, while
 ``CTRL.enable`` is 0, and while the descriptor queue cannot take another
-descriptor. The queue holds 256 descriptors beyond the input register.
-Clearing ``CTRL.enable`` stops acceptance one cycle after the write, and
-descriptors already accepted are still replicated.
+descriptor. It is high at all other times. The queue holds 256 descriptors,
+the one in the input register included. It cannot take another while it
+holds 256, nor while it holds 255 in a cycle that follows one in which
+``qm_desc_ready`` was high and no descriptor was accepted, because
+``qm_desc_ready`` is registered. Up to 261 accepted descriptors can wait for
+a lane: 256 in the input register and the queue, and five between the queue
+and the lanes. Clearing ``CTRL.enable`` stops acceptance one cycle after the
+write, and descriptors already accepted are still replicated.
 
 Copy record
 -----------
@@ -264,7 +266,8 @@ high returns one. A lane never has more than ``CREDITS`` records outstanding,
 so a record is never presented without a credit. The queue manager must not
 return more credits than it has taken records. A credit and a record in one
 cycle leave the count unchanged. A credit takes effect at most two edges after
-it is sampled.
+it is sampled. A record that waits only for that credit is presented from the
+second edge after the edge that samples it.
 
 Replication
 -----------
@@ -329,16 +332,18 @@ Latency and throughput
 ----------------------
 
 Without contention (the queue empty, a free context, no bank conflict, credit
-available, no other record waiting on the lane and no earlier descriptor of
-the same flow without its last record), a descriptor's first record
-is presented from edge E8, counting the acceptance edge as E0. That holds for a
-first local copy. Every entry ahead of the first copy that source-port
-suppression or the port mask empties adds four cycles, so the first record is
-presented from edge E8 + 4k, where k is the number of such entries. A head
-entry holding only the source port or only disabled ports gives E12, and a
-list whose first two entries hold only disabled ports gives E16. The bound for
-the first record is 13 edges, with these conditions and at most one emptied
-entry ahead of the first copy.
+available, no other record waiting on the lane, no earlier descriptor of the
+same flow without its last record and no table command), a descriptor's first record is
+presented from edge E8, counting the acceptance edge as E0. That holds for a
+first local copy. The credit is that of the lane that the descriptor takes,
+which may be a lane without credit while another lane is idle. Every entry
+ahead of the first copy that source-port suppression or the port mask empties
+adds four cycles, so the first record is presented from edge E8 + 4k, where k
+is the number of such entries. An entry stored with no port counts as an
+emptied one. A head entry holding only the source port or only disabled ports
+gives E12, and a list whose first two entries hold only disabled ports gives
+E16. The bound for the first record is 13 edges, with these conditions and at
+most one emptied entry ahead of the first copy.
 
 Without contention, the first copies of two successive entries of one walk
 leave at most 5 cycles apart when the first of them holds at most four copies.
@@ -351,7 +356,7 @@ credits returned within six cycles and no table writes, each lane presents
 about one record a cycle. The testbench's workload prints this rate over its
 steady-state window as ``FIGURE copies_per_cycle``, the mean number of
 records presented per cycle over all lanes, which must be at least 4.0 with
-``LANES`` = 5.
+``LANES`` = 5. No figure is stated for ``LANES`` of 3 or 4.
 
 Register port
 -------------
@@ -364,7 +369,7 @@ until ``reg_ack`` rises. ``reg_ack`` rises with ``reg_rdata`` valid, then
 access takes some cycles of both clocks. ``reg_rdata`` is 0 after a write.
 
 Registers are 32 bits wide at word addresses. Unlisted addresses read 0 and
-ignore writes, and unlisted bits read 0.
+ignore writes, and unlisted bits read 0 and are ignored on writes.
 
 .. list-table::
    :header-rows: 1
@@ -447,15 +452,15 @@ ignore writes, and unlisted bits read 0.
 
 The error counters saturate at 0xFFFF. RC means read-only, and any write
 clears the counter. An event in the same cycle as the clearing write is
-lost.
+lost. An error is counted within 4 ``core_clk`` cycles after the record that
+ends its descriptor, and may be counted before it.
 
 Bit p of the port mask (bit p of ``PORT_DISABLE0`` for ports 0 to 31, bit
 p - 32 of ``PORT_DISABLE1`` for ports 32 to 51) disables local copies to
 port p. Software sets it when the link of port p goes down and clears it when
 the link comes up, so that the queue manager is not sent copies that it would
-drop. Bits 31:20 of ``PORT_DISABLE1`` read 0. A write to either register takes
-effect for every entry whose list read is requested after ``reg_ack`` rises
-for that write. An entry whose read was requested before may use the old mask
+drop. A write to either register takes effect for every entry whose list read
+is requested after ``reg_ack`` rises for that write. An entry whose read was requested before may use the old mask
 or the new one, and every copy of one entry uses the same one.
 
 A write to ``COMMAND`` makes one table access, and its acknowledge comes after
@@ -466,7 +471,8 @@ the access is complete.
 - ``read`` 0 writes all 128 staging bits to the entry in one SRAM cycle, so a
   lookup or a walk sees the old entry or the new one, never a mix. The two
   parity bits (63 and 127) are computed by the engine, and are inverted when
-  ``CTRL.parity_inject`` is 1.
+  ``CTRL.parity_inject`` is 1. The staging registers keep what software
+  wrote.
 - ``read`` 1 copies the stored entry, parity bits included, into the staging
   registers.
 
@@ -528,10 +534,13 @@ Updates and drain
 Software builds a new list in free entries and then rewrites the group entry,
 so a walk sees the old list or the new one. ``STATUS.drain`` is set by a
 group-table write. It clears once every descriptor looked up before that write
-has sent its last record, and a ``STATUS`` read started 8 ``core_clk`` cycles
-after that last record returns 0. A further group-table write while it is set
-extends the wait to descriptors looked up before the later write. Old entries
-may be freed only once it reads 0. A credit stall can hold a walk for any time, so no fixed wait is safe.
+has sent its last record, and a ``STATUS`` read whose ``reg_req`` rises 8
+``core_clk`` cycles or more after that last record returns 0. With no such
+descriptor in flight, a ``STATUS`` read whose ``reg_req`` rises 8 ``core_clk``
+cycles or more after the write's ``reg_ack`` returns 0. A further group-table
+write while it is set extends the wait to descriptors looked up before the
+later write. Old entries may be freed only once it reads 0. A credit stall can
+hold a walk for any time, so no fixed wait is safe.
 
 Requests that meet
 ------------------
@@ -550,7 +559,7 @@ Requests that meet
    * - a credit and a record on one lane in one cycle
      - the count is unchanged
    * - a register request while the core domain is in reset
-     - not acknowledged until the core reset has ended, then made
+     - made once the core reset has ended, then acknowledged
    * - a register request while the cfg domain is in reset
      - ignored; ``reg_ack`` stays low
    * - a counter event and a clearing write in one cycle
@@ -559,6 +568,10 @@ Requests that meet
      - the later one is started only after the earlier one's last record
    * - a write to ``PORT_DISABLE0`` or ``PORT_DISABLE1`` and a walk in progress
      - an entry requested after ``reg_ack`` rises uses the new mask, and one requested before uses the old mask or the new one, the same for all of its copies
+   * - a write to ``MODULE``, ``STACK_PORTS`` or ``MASKn`` and descriptors in flight
+     - each descriptor uses the old values or the new ones, never a mix, and one accepted after ``reg_ack`` rises uses the new ones
+   * - a group-table read and lookups waiting for a lane
+     - the read is made at once, and a lookup of the same row waiting at the group table is read again after it, so it may use an entry written after its first read
 
 Resets
 ------
@@ -570,7 +583,8 @@ A core reset alone (``core_rst_n`` low) drops every accepted descriptor
 without a last record, empties the queue, reloads the credit counters with
 ``CREDITS`` and returns every register of the core domain to its reset value,
 ``CTRL.enable`` included, so ``qm_desc_ready`` stays low until software enables
-the engine again. After a core reset the contents of both tables are
+the engine again. ``qm_desc_ready`` and ``qm_enq_valid`` are low from the
+assertion of ``core_rst_n``. After a core reset the contents of both tables are
 undefined, and software must rewrite every group and list entry that it will
 use before it sets ``CTRL.enable``. A core reset also clears ``PORT_DISABLE0``
 and ``PORT_DISABLE1`` while links may still be down, so software writes both
@@ -580,10 +594,16 @@ macros are reset asynchronously, so a reset during a lookup, a walk or a
 table command can move an address, MEN or WEN inside the macro's setup or
 hold window and disturb a stored entry. The queue manager's
 side of the ``qm_`` interface (its handles and enqueue buffers) must be reset
-by the same ``core_rst_n``. A register request that is open during a core
-reset is made once the reset has ended, so a write may be made twice. A read
-that the core domain acknowledged within two ``cfg_clk`` cycles before a core
-reset may return 0.
+by the same ``core_rst_n``. A core reset reaches the register port within
+20 ns of the assertion of ``core_rst_n``. A register request whose
+``reg_ack`` has not risen by then is made after the reset has ended and
+acknowledged then, and ``reg_ack`` stays low until that acknowledge. It may
+have been made before the reset as well, and one already acknowledged whose
+handshake has not ended may be made again, so a write may be made twice. A read
+returns what the core domain read when it last made the request before
+``reg_ack`` rose, so a read made again after a core reset returns the
+register's value after that reset (its reset value if it has not been written
+since).
 
 A cfg reset alone (``cfg_rst_n`` low) drops ``reg_ack`` and ends an open
 request from the cfg side. A request that the core domain has already seen is
@@ -606,8 +626,8 @@ One that does can add one edge at that synchronizer.
      - event
      - edge
    * - core
-     - a register request that was open during the reset is made in the core
-       domain
+     - a register request whose ``reg_ack`` had not risen when the reset was
+       asserted, or that started during the reset, is made in the core domain
      - ``core_clk`` edge 5
    * - core
      - ``qm_desc_ready`` rises, where that request was a write that sets
@@ -623,5 +643,9 @@ A request that the register port takes at a ``cfg_clk`` edge is made in the
 core domain at the third ``core_clk`` edge after it, and ``reg_ack`` rises at
 the third ``cfg_clk`` edge after the ``core_clk`` edge that made it. A
 ``COMMAND`` write is an exception, because its acknowledge waits for the
-table access. A write that sets ``CTRL.enable`` raises ``qm_desc_ready`` one
-``core_clk`` edge after it is made, when the queue has room.
+table access. The core domain acknowledges it at most 8 ``core_clk`` edges
+after the edge that makes it, and a group-table write at edge 2 and a
+group-table read at edge 3, whatever the lookups and lanes are doing. A list
+access waits at its bank behind at most one request of each lane. A write that sets ``CTRL.enable``
+raises ``qm_desc_ready`` one ``core_clk`` edge after it is made, when the queue
+has room.

@@ -272,14 +272,14 @@ is loaded a cycle.
    * - ``stack1_valid``, ``stack1_port``, ``stack1_bitmap``
      - 1, 6, 8
      - second stack copy (west)
-   * - ``gen``
-     - 1
-     - lookup generation, for the drain status
-
-A work item with neither a walk nor a stack copy sends a release record. The
-walker reports ``ctx_gen0[l]`` and ``ctx_gen1[l]``, high while a busy context
-of lane ``l`` holds generation 0 or 1, and a context is busy until its last
-record is in the lane's output register. For the flow order it also reports
+A work item with neither a walk nor a stack copy sends a release record. Its
+mark ``wi_marked`` (looked up before the last group-table write) travels
+beside it, outside the clock-gated skid item. Every group-table write
+(``group_write``) marks each read stage, capture stage, skid and busy context
+that holds a descriptor, and a context's mark clears at the edge that frees
+it. The walker reports ``lane_marked[l]``, high while a context of lane ``l``
+is marked, and ``STATUS.drain`` is high from the write while any mark is set.
+A context is busy until its last record is in the lane's output register. For the flow order it also reports
 ``ctx_busy[l]`` (one bit per context) and ``ctx_flow[l]`` (the 19-bit flow
 tag of each context), and the group lookup gives the dispatch the read
 stage's flow tag (``next_flow``) and the capture stage's load
@@ -341,7 +341,7 @@ Stack copies and release records from the contexts go ahead of the expander,
 so a descriptor's stack copies always leave before its local copies. A
 context stays busy until its descriptor's last record is in the output
 register, also while its final entry is in the expander, so the context's
-handle, generation and flow tag serve the expander and the drain status
+handle, mark and flow tag serve the expander and the drain status
 until then. This costs about 0.09 copies per cycle in the workload against
 freeing the context as its final entry enters the expander, and saves a
 second flow tag with its comparators in every lane.

@@ -8,7 +8,7 @@ module mre_tb;
   localparam int QUEUE_DEPTH = 256;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam int MAX_ERRORS = 20;
-  localparam int READ_BOUND_CFG_CYCLES = 20;  // group table read with lookups held behind a stalled flow
+  localparam int READ_BOUND_CFG_CYCLES = 8;  // group table read: taken, made, 3 core edges, 3 cfg edges, one edge per synchronizer
 
   // REGISTER MAP
   localparam logic [9:0] CTRL = 10'h000;
