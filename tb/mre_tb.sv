@@ -1245,6 +1245,7 @@ module mre_tb;
       lookups_back_to_back();
       port_pairs();
       check_counters("port pairs");
+      group_reads_in_traffic();
     endtask
 
     // Lookups back to back over both table rows, with this module's head in the high half of the group entry and
@@ -1324,6 +1325,61 @@ module mre_tb;
       keep_finished = 0;
       if (lanes_walked < LANES)
         fail($sformatf("port pairs: the list was walked on %0d lanes only", lanes_walked));
+    endtask
+
+    // Group table reads of both rows while lookups of both rows stall and resume behind busy lanes. A read that
+    // meets a lookup held at the group table just before the capture stage frees must not hand that lookup the
+    // entry read for the command, so the staging and every walk are checked.
+    task group_reads_in_traffic();
+      localparam logic [2:0] MODULE_ID = 3'd2;
+      localparam int READS = 200;
+      int groups[$];
+      int head;
+      bit traffic;
+      int group;
+
+      wait_idle();
+      configure_plain(MODULE_ID);
+      for (int g = 0; g < 16; g++) begin
+        groups.push_back(g < 8 ? 200 + 3 * g : 700 + 5 * g);
+        build_list($urandom_range(4, 2), 1, 4, PORTS, head);
+        write_group(groups[g], group_entry(8'($urandom) | (8'd1 << MODULE_ID), head, MODULE_ID));
+      end
+
+      traffic = 1;
+      fork
+        // Steady supply over both rows
+        begin
+          while (traffic) begin
+            while (traffic && pending.size() > 2)
+              @(posedge core_clk);
+            send(front_port(groups[$urandom_range(15)], $urandom_range(63)));
+          end
+        end
+
+        // Lanes briefly out of credits
+        begin
+          while (traffic) begin
+            wait_cycles($urandom_range(40, 5));
+            credit_hold = LANES'($urandom);
+            wait_cycles($urandom_range(12, 2));
+            credit_hold = '0;
+          end
+        end
+
+        // Reads of both rows at every phase of the traffic
+        begin
+          wait_cycles(200);
+          for (int i = 0; i < READS; i++) begin
+            group = groups[(i % 2) * 8 + $urandom_range(7)];
+            expect_table(0, group, "group read in traffic");
+            wait_cycles($urandom_range(7));
+          end
+          traffic = 0;
+        end
+      join
+      wait_idle(40000, "group reads in traffic");
+      check_counters("group reads in traffic");
     endtask
 
     // LATENCY
