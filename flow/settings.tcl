@@ -59,6 +59,11 @@ set channel_width 140.0
 set pair_gap 7.56
 set macro_halo 7.56
 set channel_mouth_depth 30.0
+# The spine's edge in front of each mouth stays free of logic as well, so
+# that the channel's buses can turn into the spine before they meet the
+# lanes' cells. With the mask logic in every walker, r29's first global route
+# overflowed by 38 on Metal3 and Metal5 at the west mouth of ch2 alone.
+set channel_mouth_spine_depth 20.0
 # Drives one channel's share of a net split at the channel's mouth.
 set channel_split_buffer sg13g2_buf_4
 set channel_split_clock_buffer sg13g2_buf_8

@@ -188,8 +188,10 @@ foreach channel {ch1 ch2} {
 # repair buffers may go there.
 dict for {channel span} $channel_spans {
   lassign $span channel_low channel_high
-  add_blockage [expr {$spine_llx - $channel_mouth_depth}] $channel_low $spine_llx $channel_high 1
-  add_blockage $spine_urx $channel_low [expr {$spine_urx + $channel_mouth_depth}] $channel_high 1
+  add_blockage [expr {$spine_llx - $channel_mouth_depth}] $channel_low \
+    [expr {$spine_llx + $channel_mouth_spine_depth}] $channel_high 1
+  add_blockage [expr {$spine_urx - $channel_mouth_spine_depth}] $channel_low \
+    [expr {$spine_urx + $channel_mouth_depth}] $channel_high 1
 }
 
 # SOUTH PINS
