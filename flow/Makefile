@@ -33,7 +33,8 @@ place_inputs := $(ROOT)/$(SCRIPTS)/place.tcl $(ROOT)/$(SCRIPTS)/scan_stitch.tcl 
 cts_inputs := $(ROOT)/$(SCRIPTS)/cts.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/report_clock.tcl $(SDC_FILES) $(BUILD)/4_place.odb
 route_inputs := $(ROOT)/$(SCRIPTS)/route.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(SDC_FILES) $(BUILD)/5_cts.odb
 eco_inputs := $(ROOT)/$(SCRIPTS)/eco.tcl $(ROOT)/eco/stage_effort.tcl $(ROOT)/eco/electrical.tcl $(ROOT)/eco/placement.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(SDC_FILES) $(BUILD)/6_route.odb
-finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SDC_FILES) $(BUILD)/6_eco.odb
+route_repair_inputs := $(ROOT)/$(SCRIPTS)/route_repair.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(ROOT)/eco/placement.tcl $(BUILD)/6_eco.odb
+finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SDC_FILES) $(BUILD)/6_repaired.odb
 timing_place_inputs := $(ROOT)/$(SCRIPTS)/report_timing.tcl $(SDC_FILES) $(BUILD)/4_place.odb
 
 # SETTINGS BY STAGE
@@ -46,6 +47,7 @@ settings_end_place := CLOCK TREE
 settings_end_cts := ROUTING
 settings_end_route := ECO
 settings_end_eco := HAND-OFF VIEWS
+settings_end_route_repair := HAND-OFF VIEWS
 stage_settings = $(if $(filter synth,$(1)),true,$(if $(settings_end_$(1)),sed -n '/^\# $(settings_end_$(1))$$/q;p' $(SETTINGS),cat $(SETTINGS)))
 
 # The stamp is rewritten only when the hash differs, so an unchanged
@@ -62,7 +64,8 @@ $(BUILD)/place.hash: $(BUILD)/3_pdn.odb
 $(BUILD)/cts.hash: $(BUILD)/4_place.odb
 $(BUILD)/route.hash: $(BUILD)/5_cts.odb
 $(BUILD)/eco.hash: $(BUILD)/6_route.odb
-$(BUILD)/finish.hash: $(BUILD)/6_eco.odb
+$(BUILD)/route_repair.hash: $(BUILD)/6_eco.odb
+$(BUILD)/finish.hash: $(BUILD)/6_repaired.odb
 $(BUILD)/timing_place.hash: $(BUILD)/4_place.odb
 
 # STAGES
@@ -81,6 +84,10 @@ $(eval $(call openroad_stage,4_place,place))
 $(eval $(call openroad_stage,5_cts,cts))
 $(eval $(call openroad_stage,6_route,route))
 $(eval $(call openroad_stage,6_eco,eco))
+$(eval $(call openroad_stage,6_repaired,route_repair))
+# The base's finish stage reads the repaired route; the 120 MHz revision's
+# reads its last round.
+$(BUILD)/6_final.odb: export FINISH_INPUT := 6_repaired
 $(eval $(call openroad_stage,6_final,finish))
 
 synth: $(BUILD)/1_synth.v

@@ -3,7 +3,7 @@ source $scripts_dir/../settings.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count 4
 
-read_db $build_dir/6_eco.odb
+read_db $build_dir/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "6_eco"}].odb
 source $scripts_dir/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
