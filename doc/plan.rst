@@ -129,7 +129,7 @@ Units
    * - ``mre_desc_queue``
      - input register, 256-deep queue in two 2P macros, registered ready; an empty queue passes the input register straight to the lookup
    * - ``mre_group_lookup``
-     - group table (four 1P 512x64, rows by group bit 9), parity check, table commands, drain status
+     - group table (four 1P 512x64, rows by group bit 9), parity check, table commands, drain status; a command read passes through its row's capture register, and a lookup of that row that it displaces is read again
    * - ``mre_prune``
      - direction split, loop guard, mismatch, local walk decision
    * - ``mre_dispatch``
@@ -145,7 +145,7 @@ Units
    * - ``mre_enq_lane``
      - credit counter, output register on the port
    * - ``mre_reg_port``
-     - cfg domain side of the register handshake
+     - cfg domain side of the register handshake; its acknowledge synchronizer is cleared by the reset of either domain
    * - ``mre_reg_core``
      - core domain registers, staging, commands, error counters
    * - wrappers
@@ -433,7 +433,7 @@ Budgets
    * - ``reg_`` inputs and outputs
      - 9 ns outside of 20 ns
    * - scan and other ports, shift and capture
-     - 25% of the 40 ns period outside
+     - 25% of the 40 ns period outside; ``scan_en`` against both clocks, timed in capture
    * - crossings and reset inputs
      - ``set_max_delay 8`` with ``set_false_path -hold``
    * - SRAM read into its capture register
@@ -470,6 +470,13 @@ its commit. The frozen design, as the flow's synthesis gives it:
 
 The core is the 50% rule's outline for these cells, rounded up to whole sites
 and rows, and is written into the flow's settings as ``core_size``.
+
+Release 1.2 changes the RTL by the port mask and the repairs of the register
+port's reset, the group-table read and the drain status. It keeps the
+outline, pins, macro places, power grid and flow of release 1.0, and the
+flow's synthesis gives 42,260 standard cells (34,401 without buffers,
+31,427 without buffers and ties), 6,629 flip-flops and 0.644 mm2 of
+standard-cell area (0.568 mm2 without buffers).
 
 
 Timing correlation

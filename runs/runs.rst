@@ -269,3 +269,39 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 0
      - DRC, LVS and antennas clean
      - 1.23% / 2.39% of the budget
+   * - r29-trial-mask-rtl
+     - a421822 (copy of the tree, base flow)
+     - global route, stopped: release 1.1's RTL laid out anew
+     - -0.026 (8.70, tree)
+     - -0.026
+     - +0.050 (fast, tree)
+     - 38, all at the west mouth of ch2
+     - not reached
+     - 0.642 (synthesis)
+   * - r30-base-1.2
+     - ecb1b89 (``make signoff``)
+     - detailed route, stopped at about 370 violations (iteration 9)
+     - +0.030 (8.70, global route)
+     - 0
+     - +0.040 (fast, global route)
+     - 237, all at the west mouth of ch2
+     - 366 router violations
+     - 0.644 (synthesis)
+   * - r32-grt-metal3
+     - ecb1b89 with Metal3 adjusted by 0.15 (copy of the tree)
+     - global route, stopped
+     - as r30 (tree)
+     - as r30
+     - as r30
+     - 58
+     - not reached
+     - as r30
+   * - r33-keepout-metal3
+     - 5d48c1b with Metal3 adjusted by 0.15 (copy of the tree)
+     - global route, stopped
+     - +0.018 (8.70, tree)
+     - 0
+     - +0.050 (fast, tree)
+     - 21
+     - not reached
+     - as r30
