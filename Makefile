@@ -1,8 +1,8 @@
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case scan_mixed_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report scan_sim_r120
+.PHONY: synth floorplan pdn place cts route eco route_repair finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case scan_mixed_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report scan_sim_r120
 
-synth floorplan pdn place cts route eco finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case scan_mixed_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report scan_sim_r120:
+synth floorplan pdn place cts route eco route_repair finish power_sources views picture check_floorplan check_floorplan_case scan_sim scan_sim_case scan_mixed_case check_frozen check_frozen_case base_cells integration_tables r120 clock_report scan_sim_r120:
 	$(FLOW) $@
 
 # LANDING CHECKS

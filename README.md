@@ -73,7 +73,8 @@ with its failing case, and ends with a line `N passed, N failed`. CI was last ru
 failed in 17.5 minutes); at this release the size check fails (Open).
 
 Flow stages: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make cts`, `make route`, `make eco`, `make finish`, `make views`;
+`make cts`, `make route`, `make eco`, `make route_repair`, `make finish`,
+`make views`;
 databases go to `build/mre/`, and a stage runs again when the content of its
 inputs changes (each stage hashes the settings up to its own section).
 `make r120` builds the 120 MHz revision in `build/mre_r120/` from the
