@@ -327,39 +327,28 @@ by ``flow/scripts/check_frozen.tcl``. Cells added, removed, resized or moved
 over all rounds stay within 4% of the base's standard-cell instances that
 carry function (fill, decap, antenna diodes and macros aside).
 
-Release 1.1: port mask
-----------------------
+Release 1.2
+-----------
 
-Release 1.1 adds the egress port mask to both revisions by functional ECO
-on their routed databases, as ``mre-mask`` (115 MHz, ``build/mre_mask/``,
-``signoff/mre_mask.toml``) and ``mre-r120-mask`` (120 MHz,
-``build/mre_r120_mask/``, ``signoff/mre_r120_mask.toml``). Each build
-folder holds the same views as release 1.0's. Against release 1.0 they
-differ in:
+Release 1.2 is laid out again from one RTL that holds the port mask of
+release 1.1 and the repairs of release 1.2, as ``mre`` (115 MHz,
+``build/mre/``) and ``mre-r120`` (120 MHz, ``build/mre_r120/``). Ports,
+pins and their order, the outline, the SRAM placement and the power grid are
+release 1.0's, so the tables below hold for every release. Against release
+1.1 the chip sees:
 
-- two registers of the core domain, ``PORT_DISABLE0`` (0x030) and
-  ``PORT_DISABLE1`` (0x031), reset by ``core_rst_n`` only, whose set bits
-  stop local copies to those ports (doc/interface.rst of the patched tree)
-- about 480 added cells (52 scan flops, their load multiplexers and decode,
-  the read-back and one gate per walker bitmap bit) with their buffers and
-  repairs, and leaf clock buffers added beside full ones
-- the scan chains that the 52 new flops join, so the test program must
-  take each ECO'd revision's chain record (``scan_chains.txt`` in its build
-  folder) for the chain lengths and order
-- the routing of the nets that the ECO changed
-- power on the sign-off workload at the typical corner: 96.76 mW for
-  ``mre-r120-mask`` (r25) against 96.17 mW for ``mre-r120``; 93.13 mW for
-  ``mre-mask`` (r26) against 92.56 mW for ``mre``
-- the new flops' clock arrival, which lies inside the spread of the other
-  core_clk registers (2.061 to 2.250 ns against 1.833 to 2.558 ns at the
-  slow corner on ``mre-r120-mask``, r25), so the block's clock latency seen
-  by the chip is release 1.0's
-
-Ports, pins and their order, the outline, the SRAM placement and the power
-grid are release 1.0's. With both registers at 0 the block behaves exactly
-as release 1.0. After a core reset the registers read 0, so software must
-write them from the current link state, with the tables, before it sets
-``CTRL.enable``. A cfg reset alone leaves them unchanged.
+- a new placement and routing of every cell, so the test program must take
+  the chain record of release 1.2 (``scan_chains.txt`` in ``build/mre/``,
+  shared by both revisions) for the chain lengths and order
+- the registers ``PORT_DISABLE0`` (0x030) and ``PORT_DISABLE1`` (0x031),
+  reset by ``core_rst_n`` only; after a core reset software writes them from
+  the current link state, with the tables, before it sets ``CTRL.enable``
+- the register port's behaviour across a core reset and the group-table
+  read bound of doc/interface.rst
+- clock insertion delays, power and the port register arrivals of the new
+  layout, which are measured by the clock report and sign-off of its run;
+  the figures in this page (insertion 1.83 to 2.55 ns for ``core_clk`` at
+  the slow corner, among others) are release 1.0's until that run ends
 
 Tables
 ------

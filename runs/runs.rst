@@ -305,3 +305,12 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 21
      - not reached
      - as r30
+   * - r31-base-mouth-keepout
+     - 5d48c1b (copy of the tree to the route stage, then ``make signoff`` in the main checkout)
+     - eco stage's detailed route, not converged at 04:35Z
+     - +0.100 (8.70, global route); -0.125 routed; +0.263 after the eco stage's repair
+     - 0 / -0.255 / 0
+     - +0.013 (fast, global route); -0.049 routed; +0.050 after repair
+     - 134, all at the west mouth of ch2
+     - route: 2 shorts of one net; eco: 188 router violations at iteration 13
+     - 0.644 (synthesis)

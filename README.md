@@ -25,16 +25,20 @@ places, power grid and flow: `mre` at 115 MHz and `mre-r120` at 120 MHz.
 
 | revision | period | sign-off | run |
 | --- | --- | --- | --- |
-| `mre-r120` | 8.33 ns | not yet signed off: the 120 MHz rounds had not run when this README was written | r31 |
-| `mre` | 8.70 ns | not yet signed off: the layout run r31 was in its eco stage when this README was written | r31 |
+| `mre-r120` | 8.33 ns | not signed off: the 120 MHz rounds have not run | r31 |
+| `mre` | 8.70 ns | not signed off: the eco stage of r31 had not converged at 04:35Z | r31 |
 
 Release 1.2 is not signed off yet. Its RTL passes the sign-off command's
 function checks at 9dc48f9 (`signoff run signoff/mre.toml --only
 lock,design,bench,coverage,mutants`): the bench's 16 of 16 items, the new
 cases among them, coverage of 99.76% of lines and 99.38% of branches, and
-mutants 29 of 30 and 20 of 20 in control logic. The layout run r31 is the
-candidate for both revisions; its figures and the sign-off verdicts go here
-and into runs/r31-base-mouth-keepout when it ends.
+mutants 29 of 30 and 20 of 20 in control logic. The layout run r31
+(runs/r31-base-mouth-keepout) routed the base at 5d48c1b, and its eco
+stage's repair gave +0.263 ns of setup at 8.70 ns and +0.050 ns of hold at
+the fast corner on the route's extraction, but the eco stage's detailed
+route of every wire had not converged at 04:35Z (188 violations after
+thirteen iterations, at the west mouth of ch2), so neither revision has a
+final database or a sign-off.
 
 | target | specification | release 1.2 so far |
 | --- | --- | --- |
@@ -69,8 +73,9 @@ It runs `signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants`
 the four-state check and the latency cases beside the flow through placement
 (`make place`), then `signoff run --early` on the placed database, the size
 check, the floorplan check and the scan shift simulation, each own check
-with its failing case, and ends with a line `N passed, N failed`. CI was last run in a fresh clone at 041bae9 (release 1.1: 12 passed, 0
-failed in 17.5 minutes); at this release the size check fails (Open).
+with its failing case, and ends with a line `N passed, N failed`. At a931338 it took 13.1 minutes in a fresh clone with an empty HOME
+(`.ci/run`), beside r31's eco stage, and ended with `10 passed, 1 failed`:
+the size check fails (Open).
 
 Flow stages: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make route`, `make eco`, `make route_repair`, `make finish`,
@@ -123,8 +128,16 @@ well, which must fail it.
 
 ## Open
 
-- Release 1.2 is not signed off: the layout run r31 had not ended when this
-  README was written.
+- Release 1.2 is not signed off. The west mouth of ch2 (bank 0) is the
+  block's tightest spot with the mask logic in every walker: global route
+  overflowed by 38 (r29), 237 (r30) and 134 (r31) there. r30's detailed
+  route stalled at about 370 violations. r31's route converged to two
+  shorts of one net, which the route repair stage clears on that database,
+  but its eco stage, which draws every wire again on the route's guides,
+  had 188 violations after thirteen iterations at 04:35Z. Adjusting
+  Metal3 by 0.15 instead of 0.3 with r31's keep-out left 21 overflows (r33,
+  stopped at global route); it is the next change, with the eco stage
+  keeping the wires that its repair does not touch.
 - The own size check fails (`size_estimate` in signoff/pending):
   synthesis gives 34,401 cells without buffers at `LANES` = 5 (2,974 of
   them tie cells, most on the SRAMs' constant pins) against the
@@ -134,15 +147,10 @@ well, which must fail it.
   about 500 cells between code arrangements, so the figure carries that
   much noise. The sign-off command's own size bar (1.5 times the planned
   cells) passes. CI reports this check as failed.
-- The west mouth of ch2 (bank 0) is the block's tightest spot with the mask
-  logic in every walker: global route overflowed by 38 (r29), 237 (r30) and
-  134 (r31) there, and detailed route took about 50 minutes to converge in
-  r31's route stage and again in its eco stage, against 55 minutes for the
-  whole route stage in release 1.0. Adjusting Metal3 by 0.15 instead of 0.3
-  left 21 (r33, stopped at global route); it is the next change if the
-  mouth needs more room, and was not taken because its chain would not
-  have ended in the session.
-- `signoff run --release` was not run on release 1.2.
+- `signoff run --release` was not run on release 1.2, and the timing of
+  `scan_en` in capture mode, the new reset crossing's bound and the
+  group-table read path have been timed only by the flow and CI's early
+  check (which passed at a931338), not by a sign-off.
 - A core reset asserted within about 20 ns before the cfg_clk edge at which
   `reg_ack` would rise can still let `reg_ack` rise during the reset; the
   request is then made again after the reset (doc/interface.rst, Resets).
