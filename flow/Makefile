@@ -32,8 +32,8 @@ pdn_inputs := $(ROOT)/$(SCRIPTS)/pdn.tcl $(BUILD)/2_floorplan.odb
 place_inputs := $(ROOT)/$(SCRIPTS)/place.tcl $(ROOT)/$(SCRIPTS)/scan_stitch.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(SDC_FILES) $(BUILD)/3_pdn.odb
 cts_inputs := $(ROOT)/$(SCRIPTS)/cts.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/report_clock.tcl $(SDC_FILES) $(BUILD)/4_place.odb
 route_inputs := $(ROOT)/$(SCRIPTS)/route.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(SDC_FILES) $(BUILD)/5_cts.odb
-eco_inputs := $(ROOT)/$(SCRIPTS)/eco.tcl $(ROOT)/eco/stage_effort.tcl $(ROOT)/eco/electrical.tcl $(ROOT)/eco/placement.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(SDC_FILES) $(BUILD)/6_route.odb
-route_repair_inputs := $(ROOT)/$(SCRIPTS)/route_repair.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(ROOT)/eco/placement.tcl $(BUILD)/6_eco.odb
+eco_inputs := $(ROOT)/$(SCRIPTS)/eco.tcl $(ROOT)/$(SCRIPTS)/eco_route.tcl $(ROOT)/$(SCRIPTS)/eco_detail_route.tcl $(ROOT)/eco/stage_effort.tcl $(ROOT)/eco/electrical.tcl $(ROOT)/eco/placement.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(SDC_FILES) $(BUILD)/6_route.odb
+route_repair_inputs := $(ROOT)/$(SCRIPTS)/route_repair.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(ROOT)/eco/placement.tcl $(BUILD)/6_route_drc.rpt $(BUILD)/6_eco.odb
 finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SDC_FILES) $(BUILD)/6_repaired.odb
 timing_place_inputs := $(ROOT)/$(SCRIPTS)/report_timing.tcl $(SDC_FILES) $(BUILD)/4_place.odb
 

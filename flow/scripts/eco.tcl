@@ -77,6 +77,7 @@ proc clock_head {net} {
 }
 
 set moved_sinks 0
+set moved_sink_nets {}
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin slew_max] <= $clock_sink_slew} {
     continue
@@ -106,6 +107,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     }
   }
   if {$best ne ""} {
+    lappend moved_sink_nets [$sink getNet] $best
     $sink disconnect
     $sink connect $best
     incr moved_sinks
@@ -122,41 +124,36 @@ report_corners "after repair on the extraction"
 # Only new and resized cells are legalized. The rest are locked, so that no
 # cell moves that the repair did not touch.
 set changed [legalize_changed $block $before $max_displacement]
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/6_eco_congestion.rpt
-puts "eco: [llength $changed] cells new or resized"
 
-# DETAILED ROUTE ON THE KEPT GUIDES
-# An incremental detailed route, with only the changed nets' wires removed,
-# stopped on a pin of an unchanged cell (DRT-1231 on _43480_/Y in r12 and
-# r13). Every signal wire is removed and the block is routed again on the
-# guides, which the incremental global route has updated for the changed
-# nets only.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# ROUTE OF THE CHANGED NETS
+# Only the nets of new, resized or moved cells and of moved clock sinks lose
+# their wires; every other net keeps the route stage's wires. Drawing every
+# wire again on the kept guides met the congestion at the west mouth of ch2
+# a second time in r31 (188 violations after thirteen iterations, seven to
+# ten minutes each). The incremental route's stop on a pin of an unchanged
+# cell (DRT-1231, r12 and r13) is retried by eco_route.tcl, as in every
+# 120 MHz round.
+set released [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set released $net 1
+    }
+  }
+}
+foreach net $moved_sink_nets {
+  dict set released $net 1
+}
+foreach net [dict keys $released] {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-set drc_report $build_dir/6_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-# The route stage's diodes stay. A rerouted net that breaks the antenna rule
-# gets a diode after detailed routing, up to six rounds. Every placed cell is
-# locked meanwhile, so that a diode's legalization moves no other cell.
-set antenna_rounds 6
-set held [lock_placed_cells $block]
-source $scripts_dir/antenna_rounds.tcl
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/6_eco_congestion.rpt
+puts "eco: [llength $changed] cells new or resized, wires of [dict size $released] nets removed"
+write_db $build_dir/6_eco_placed.odb
 
-# Extraction drops the router's patches, so the database is written first.
-write_db $build_dir/6_eco.odb
-
-set ::env(SPEF_STAGE) 6_eco
-exec openroad -no_init -exit $scripts_dir/route_spef.tcl >@ stdout 2>@ stderr
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_eco_$corner.spef
-}
-report_corners "after the ECO, extracted"
+set ::env(ROUTE_INPUT) 6_eco_placed
+set ::env(ROUTE_OUTPUT) 6_eco
+exec openroad -no_init -exit $scripts_dir/eco_route.tcl >@ stdout 2>@ stderr

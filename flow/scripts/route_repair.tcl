@@ -33,7 +33,16 @@ proc violating_nets {report} {
 
 read_db $build_dir/$input.odb
 set block [ord::get_db_block]
+# The eco stage routes only the nets that it changed, so violations that the
+# route stage left on other nets are taken from its report as well.
 set names [violating_nets $build_dir/${input}_drc.rpt]
+if {[file exists $build_dir/6_route_drc.rpt]} {
+  foreach name [violating_nets $build_dir/6_route_drc.rpt] {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+}
 puts "route_repair: [llength $names] nets with violations: [join $names {, }]"
 if {[llength $names] == 0} {
   write_db $build_dir/$output.odb
