@@ -91,6 +91,22 @@ foreach name $names {
     $inst setLocation $x [$box yMin]
     lappend moved $inst
     puts "route_repair: [$inst getName] moved from x $from to [expr {$x / double($dbu)}] um"
+
+    # The move lengthens the buffer's input net across the channel, so its
+    # driver is sized up one step: in r31 the moved buffer's input net, which
+    # also feeds bank 0's A_DIN[17], reached 0.674 ns of slew at that pin
+    # behind a buf_4, against 0.595 ns allowed.
+    foreach input [[[$inst findITerm A] getNet] getITerms] {
+      set driver [$input getInst]
+      set master [[$driver getMaster] getName]
+      if {[$input getIoType] ne "OUTPUT" || ![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} {
+        continue
+      }
+      set bigger [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+      $driver swapMaster $bigger
+      lappend moved $driver
+      puts "route_repair: [$driver getName] sized from $master to [$bigger getName]"
+    }
   }
 }
 
