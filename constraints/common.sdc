@@ -71,10 +71,12 @@ set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # CROSSINGS FROM CFG_CLK TO CORE_CLK
+# The clock-based bounds name the data pins, because scan_en is timed against
+# both clocks and its paths to the scan enables are timed in capture mode.
 # The request flag enters the core through a two-flop synchronizer, so only its wire delay is bounded.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cells *request_synchronizer.sync_stage1_reg]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins *request_synchronizer.sync_stage1_reg/D]
 # The synchronizer settles a sampling race on the request flag, so it has no hold requirement.
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_cells *request_synchronizer.sync_stage1_reg]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins *request_synchronizer.sync_stage1_reg/D]
 # The held write, address and data are stable from the request flag until the acknowledge, so the core samples them two edges after they settle.
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells {*held_write_reg *held_addr*_reg *held_wdata*_reg}] -to [get_clocks core_clk]
 # The held write, address and data cannot change while the core samples them, so they have no hold requirement.
@@ -82,13 +84,13 @@ set_false_path -hold -from [get_cells {*held_write_reg *held_addr*_reg *held_wda
 
 # CROSSINGS FROM CORE_CLK TO CFG_CLK
 # The acknowledge flag enters the cfg domain through a two-flop synchronizer, so only its wire delay is bounded.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells *acknowledge_synchronizer.sync_stage1_reg]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins *acknowledge_synchronizer.sync_stage1_reg/D]
 # The synchronizer settles a sampling race on the acknowledge flag, so it has no hold requirement.
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells *acknowledge_synchronizer.sync_stage1_reg]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins *acknowledge_synchronizer.sync_stage1_reg/D]
 # The read data is stable before the acknowledge rises, and the load that counts is the one at the edge that raises reg_ack on the synchronized acknowledge.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells reg_rdata*_reg]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins reg_rdata*_reg/D]
 # The read data cannot change near the edge that raises reg_ack, and a bit taken wrongly at an earlier edge is loaded again, so it has no hold requirement.
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells reg_rdata*_reg]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins reg_rdata*_reg/D]
 # The core domain's reset clears the acknowledge synchronizer asynchronously to cfg_clk, so only its delay is bounded.
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells core_reset_sync.sync_stage2_reg] -to [get_pins {*acknowledge_synchronizer.sync_stage1_reg/RESET_B *acknowledge_sync_reg/RESET_B}]
 # The acknowledge is low while the core is in reset, so the synchronizer holds 0 across the release and has no removal requirement.
