@@ -19,33 +19,50 @@ last shift and the capture edge. The block is laid out again from one RTL
 that holds the mask and the repairs, on release 1.0's outline, pins, macro
 places, power grid and flow: `mre` at 115 MHz and `mre-r120` at 120 MHz.
 
-![Routed base of release 1.2 before its eco stage, run r31](runs/r31-base-mouth-keepout/layout_route.png)
+![Routed base of release 1.2, run r31](runs/r31-base-mouth-keepout/layout_mre.png)
 
 ## Release 1.2
 
 | revision | period | sign-off | run |
 | --- | --- | --- | --- |
-| `mre-r120` | 8.33 ns | not signed off: the 120 MHz rounds have not run | r31 |
-| `mre` | 8.70 ns | not signed off: the eco stage of r31 had not converged at 04:35Z | r31 |
+| `mre-r120` | 8.33 ns | not signed off: the 120 MHz rounds were not run to their end | r31 |
+| `mre` | 8.70 ns | not signed off: capture-mode setup of `scan_en` (-0.365 ns) and two cfg clock pins' slew (185.6 ps against 150) | r31 |
 
 Release 1.2 is not signed off yet. Its RTL passes the sign-off command's
 function checks at 9dc48f9 (`signoff run signoff/mre.toml --only
 lock,design,bench,coverage,mutants`): the bench's 16 of 16 items, the new
 cases among them, coverage of 99.76% of lines and 99.38% of branches, and
-mutants 29 of 30 and 20 of 20 in control logic. The layout run r31
-(runs/r31-base-mouth-keepout) routed the base at 5d48c1b, and its eco
-stage's repair gave +0.263 ns of setup at 8.70 ns and +0.050 ns of hold at
-the fast corner on the route's extraction, but the eco stage's detailed
-route of every wire had not converged at 04:35Z (188 violations after
-thirteen iterations, at the west mouth of ch2), so neither revision has a
-final database or a sign-off.
+mutants 29 of 30 and 20 of 20 in control logic.
+
+The layout run r31 (runs/r31-base-mouth-keepout) built the base to its
+final database and views, its eco and route repair stages at e9a03bc and
+the stages before them at 5d48c1b, whose inputs to them are the same:
++0.260 ns of setup at 8.70 ns (slow corner) and +0.050 ns of hold (fast
+corner) on the flow's extraction, no router violation after the route
+repair stage, 49,079 instances with a function. Its sign-off (`signoff run
+signoff/mre.toml -j 5 --record`, constraints of e9a03bc) passed equivalence,
+the RTL and structure checks, crossings, placement, grid, routing,
+antennas, power, static IR, LVS, gate-level simulation and mutants, and
+failed electrical (one SRAM write-data pin's slew behind the buffer that
+the route repair moved), slack (capture-mode paths from `scan_en`, timed
+against the 8 ns crossing bound) and clocks (two cfg clock pins at 185.6 ps
+against 150 at the typical corner); its bench and coverage did not run,
+because their builds were stopped with the make processes. On the same
+database, trials with 6cae8cb's route repair and 85974df's constraints
+passed electrical and left one miss in slack: `scan_en` reaches the scan
+enables through a chain of about 70 buffers, 29.4 ns at the slow corner,
+-0.365 ns against the tester's 40 ns cycle, because the flow does not time
+its setup. The 120 MHz rounds were not run to their end, so `mre-r120` has
+no final database. The misses stand in signoff/pending.
 
 | target | specification | release 1.2 so far |
 | --- | --- | --- |
 | register request across a core reset | made after the reset, never acknowledged with its write lost | `core_reset` run: reset swept over every phase of an open write and read, two masters, 2- and 10-cycle resets, at 8.70 and 8.33 ns |
 | group-table read with lookups held by a credit stall | a fixed bound | `credits` run: acknowledged within 8 cfg_clk cycles; `descriptors` run: 200 reads in dense traffic |
 | STATUS.drain after a further group write | waits only for lookups before the later write | `updates` run (the drain case of release 1.1's known miss) |
-| scan_en between the last shift and capture | 40 ns | timed in capture mode from this release; figure from sign-off |
+| scan_en between the last shift and capture | 40 ns | -0.365 ns at the slow corner (trial on r31's base with 85974df's constraints): a chain of about 70 buffers |
+| core_clk setup and hold, func | 8.70 ns; hold met | +0.260 ns slow, hold +0.050 ns fast (flow's extraction, r31) |
+| DRC, LVS, antennas, IR | clean, 3% | LVS, routing, antennas and static IR pass (sign-off of r31); DRC not finished when this was written |
 | cells | about 30,000; estimate 26,000 to 34,000 over the lane range | 42,260 at synthesis, 34,401 without buffers (over the estimate, see Open) |
 | throughput, workload conditions | 4.0 copies per cycle | 4.467 at 8.70 ns, 4.448 at 8.33 ns (bench) |
 
@@ -128,16 +145,24 @@ well, which must fail it.
 
 ## Open
 
-- Release 1.2 is not signed off. The west mouth of ch2 (bank 0) is the
+- Release 1.2 is not signed off. Before the next `make signoff` from an
+  empty build folder, the flow must bound `scan_en`'s setup (the tester's
+  40 ns cycle less its 10 ns input delay) so that its repair builds a tree
+  instead of r31's chain of about 70 buffers, and the cfg clock pins' slew
+  (185.6 ps against 150 at the typical corner, r31) needs its cause. The
+  corrected crossing bounds (85974df) and the route repair's sizing
+  (6cae8cb) have not been through a layout run from the start.
+- The west mouth of ch2 (bank 0) is the
   block's tightest spot with the mask logic in every walker: global route
   overflowed by 38 (r29), 237 (r30) and 134 (r31) there. r30's detailed
   route stalled at about 370 violations. r31's route converged to two
   shorts of one net, which the route repair stage clears on that database,
   but its eco stage, which draws every wire again on the route's guides,
-  had 188 violations after thirteen iterations at 04:35Z. Adjusting
+  had 188 violations after thirteen iterations, so the eco stage now
+  routes only the nets that it changed (e9a03bc, 27 minutes). Adjusting
   Metal3 by 0.15 instead of 0.3 with r31's keep-out left 21 overflows (r33,
-  stopped at global route); it is the next change, with the eco stage
-  keeping the wires that its repair does not touch.
+  stopped at global route); it is the next change if the mouth needs
+  more room.
 - The own size check fails (`size_estimate` in signoff/pending):
   synthesis gives 34,401 cells without buffers at `LANES` = 5 (2,974 of
   them tie cells, most on the SRAMs' constant pins) against the
