@@ -307,10 +307,10 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - as r30
    * - r31-base-mouth-keepout
      - 5d48c1b (copy of the tree to the route stage, then ``make signoff`` in the main checkout)
-     - eco stage's detailed route, not converged at 04:35Z
-     - +0.100 (8.70, global route); -0.125 routed; +0.263 after the eco stage's repair
+     - final database and sign-off of the base (eco and route repair at e9a03bc); failed electrical, slack and clocks; the 120 MHz rounds not run to their end
+     - +0.100 (8.70, global route); -0.125 routed; +0.260 final
      - 0 / -0.255 / 0
-     - +0.013 (fast, global route); -0.049 routed; +0.050 after repair
+     - +0.013 (fast, global route); -0.049 routed; +0.050 final
      - 134, all at the west mouth of ch2
-     - route: 2 shorts of one net; eco: 188 router violations at iteration 13
+     - route: 2 shorts of one net, cleared by the route repair stage; the full redraw of the first eco stage stopped at 188
      - 0.644 (synthesis)
