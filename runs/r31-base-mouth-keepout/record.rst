@@ -122,7 +122,14 @@ end inside the session. Its results (build/signoff/mre)::
     PASS  ir           2 of 2 items passed, 966 s
     PASS  gatesim      24 of 24 items passed, 980 s
     PASS  mutants      2 of 2 items passed, 1233 s
-    drc          (still running at 05:40Z)
+    PASS  drc          3 of 3 items passed, 2178 s
+    figures: ... power_mw=93.874 period_ns=8.7 setup_slack_ns=-16.957 hold_slack_ns=0.049859 ...
+    SIGNOFF FAIL mre (not signed off): 23 passed; failed: bench, coverage, slack, clocks, electrical, goals
+
+``goals`` failed only because the bench, which gives
+``bench_copies_per_cycle``, did not run. ``--record`` rewrote the base's
+rows of runs/signoff.csv with this failed run's figures; that change was
+not committed, so the file keeps release 1.0's rows.
 
 - ``bench`` and ``coverage`` did not run: their Verilator builds were
   killed (``make exited with -15``) when the make processes of the main

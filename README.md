@@ -42,7 +42,8 @@ corner) on the flow's extraction, no router violation after the route
 repair stage, 49,079 instances with a function. Its sign-off (`signoff run
 signoff/mre.toml -j 5 --record`, constraints of e9a03bc) passed equivalence,
 the RTL and structure checks, crossings, placement, grid, routing,
-antennas, power, static IR, LVS, gate-level simulation and mutants, and
+antennas, power, static IR, DRC, LVS, gate-level simulation and mutants,
+and
 failed electrical (one SRAM write-data pin's slew behind the buffer that
 the route repair moved), slack (capture-mode paths from `scan_en`, timed
 against the 8 ns crossing bound) and clocks (two cfg clock pins at 185.6 ps
@@ -62,7 +63,8 @@ no final database. The misses stand in signoff/pending.
 | STATUS.drain after a further group write | waits only for lookups before the later write | `updates` run (the drain case of release 1.1's known miss) |
 | scan_en between the last shift and capture | 40 ns | -0.365 ns at the slow corner (trial on r31's base with 85974df's constraints): a chain of about 70 buffers |
 | core_clk setup and hold, func | 8.70 ns; hold met | +0.260 ns slow, hold +0.050 ns fast (flow's extraction, r31) |
-| DRC, LVS, antennas, IR | clean, 3% | LVS, routing, antennas and static IR pass (sign-off of r31); DRC not finished when this was written |
+| DRC, LVS, antennas, IR | clean, 3% | DRC, LVS, routing, antennas and static IR pass (sign-off of r31) |
+| power, workload | | 93.87 mW at the typical corner (sign-off of r31) |
 | cells | about 30,000; estimate 26,000 to 34,000 over the lane range | 42,260 at synthesis, 34,401 without buffers (over the estimate, see Open) |
 | throughput, workload conditions | 4.0 copies per cycle | 4.467 at 8.70 ns, 4.448 at 8.33 ns (bench) |
 
