@@ -43,8 +43,7 @@ repair stage, 49,079 instances with a function. Its sign-off (`signoff run
 signoff/mre.toml -j 5 --record`, constraints of e9a03bc) passed equivalence,
 the RTL and structure checks, crossings, placement, grid, routing,
 antennas, power, static IR, DRC, LVS, gate-level simulation and mutants,
-and
-failed electrical (one SRAM write-data pin's slew behind the buffer that
+and failed electrical (one SRAM write-data pin's slew behind the buffer that
 the route repair moved), slack (capture-mode paths from `scan_en`, timed
 against the 8 ns crossing bound) and clocks (two cfg clock pins at 185.6 ps
 against 150 at the typical corner); its bench and coverage did not run,
@@ -67,8 +66,6 @@ no final database. The misses stand in signoff/pending.
 | power, workload | | 93.87 mW at the typical corner (sign-off of r31) |
 | cells | about 30,000; estimate 26,000 to 34,000 over the lane range | 42,260 at synthesis, 34,401 without buffers (over the estimate, see Open) |
 | throughput, workload conditions | 4.0 copies per cycle | 4.467 at 8.70 ns, 4.448 at 8.33 ns (bench) |
-
-
 
 Releases 1.0 and 1.1 are signed off at their own commits: release 1.0 at
 31152d2 (r19, runs/release-1.0.md) and release 1.1 at 130dc1e (r28,
@@ -154,8 +151,7 @@ well, which must fail it.
   (185.6 ps against 150 at the typical corner, r31) needs its cause. The
   corrected crossing bounds (85974df) and the route repair's sizing
   (6cae8cb) have not been through a layout run from the start.
-- The west mouth of ch2 (bank 0) is the
-  block's tightest spot with the mask logic in every walker: global route
+- The west mouth of ch2 (bank 0) is the block's tightest spot with the mask logic in every walker: global route
   overflowed by 38 (r29), 237 (r30) and 134 (r31) there. r30's detailed
   route stalled at about 370 violations. r31's route converged to two
   shorts of one net, which the route repair stage clears on that database,
@@ -174,10 +170,9 @@ well, which must fail it.
   about 500 cells between code arrangements, so the figure carries that
   much noise. The sign-off command's own size bar (1.5 times the planned
   cells) passes. CI reports this check as failed.
-- `signoff run --release` was not run on release 1.2, and the timing of
-  `scan_en` in capture mode, the new reset crossing's bound and the
-  group-table read path have been timed only by the flow and CI's early
-  check (which passed at a931338), not by a sign-off.
+- `signoff run --release` was not run on release 1.2. The 120 MHz rounds
+  have not run on release 1.2's base, so their fit in the 4% budget
+  (1,963 changes of 49,079) is not known.
 - A core reset asserted within about 20 ns before the cfg_clk edge at which
   `reg_ack` would rise can still let `reg_ack` rise during the reset; the
   request is then made again after the reset (doc/interface.rst, Resets).
