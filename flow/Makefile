@@ -29,10 +29,10 @@ SETTINGS := $(ROOT)/flow/settings.tcl
 synth_inputs := $(ROOT)/$(SCRIPTS)/synth.tcl $(ROOT)/$(RTL_LIST) $(RTL_FILES)
 floorplan_inputs := $(ROOT)/$(SCRIPTS)/floorplan.tcl $(ROOT)/$(SCRIPTS)/scan_replace.tcl $(SDC_FILES) $(BUILD)/1_synth.v
 pdn_inputs := $(ROOT)/$(SCRIPTS)/pdn.tcl $(BUILD)/2_floorplan.odb
-place_inputs := $(ROOT)/$(SCRIPTS)/place.tcl $(ROOT)/$(SCRIPTS)/scan_stitch.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(SDC_FILES) $(BUILD)/3_pdn.odb
-cts_inputs := $(ROOT)/$(SCRIPTS)/cts.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/report_clock.tcl $(SDC_FILES) $(BUILD)/4_place.odb
-route_inputs := $(ROOT)/$(SCRIPTS)/route.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(SDC_FILES) $(BUILD)/5_cts.odb
-eco_inputs := $(ROOT)/$(SCRIPTS)/eco.tcl $(ROOT)/$(SCRIPTS)/eco_route.tcl $(ROOT)/$(SCRIPTS)/eco_detail_route.tcl $(ROOT)/eco/stage_effort.tcl $(ROOT)/eco/electrical.tcl $(ROOT)/eco/placement.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(SDC_FILES) $(BUILD)/6_route.odb
+place_inputs := $(ROOT)/$(SCRIPTS)/place.tcl $(ROOT)/$(SCRIPTS)/scan_controls.tcl $(ROOT)/$(SCRIPTS)/scan_stitch.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(SDC_FILES) $(BUILD)/3_pdn.odb
+cts_inputs := $(ROOT)/$(SCRIPTS)/cts.tcl $(ROOT)/$(SCRIPTS)/scan_controls.tcl $(ROOT)/$(SCRIPTS)/channel_buffers.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/report_clock.tcl $(SDC_FILES) $(BUILD)/4_place.odb
+route_inputs := $(ROOT)/$(SCRIPTS)/route.tcl $(ROOT)/$(SCRIPTS)/scan_controls.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(SDC_FILES) $(BUILD)/5_cts.odb
+eco_inputs := $(ROOT)/$(SCRIPTS)/eco.tcl $(ROOT)/$(SCRIPTS)/scan_controls.tcl $(ROOT)/$(SCRIPTS)/eco_route.tcl $(ROOT)/$(SCRIPTS)/eco_detail_route.tcl $(ROOT)/eco/stage_effort.tcl $(ROOT)/eco/electrical.tcl $(ROOT)/eco/placement.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(SDC_FILES) $(BUILD)/6_route.odb
 route_repair_inputs := $(ROOT)/$(SCRIPTS)/route_repair.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(ROOT)/eco/placement.tcl $(BUILD)/6_route_drc.rpt $(BUILD)/6_eco.odb
 finish_inputs := $(ROOT)/$(SCRIPTS)/finish.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(ROOT)/$(SCRIPTS)/stream.py $(SDC_FILES) $(BUILD)/6_repaired.odb
 timing_place_inputs := $(ROOT)/$(SCRIPTS)/report_timing.tcl $(SDC_FILES) $(BUILD)/4_place.odb
@@ -171,7 +171,7 @@ R120_BUILD := $(ROOT)/$(R120_DIR)
 R120_PERIOD := 8.33
 R120_ENV := BUILD_DIR=$(R120_DIR) CORE_CLOCK_PERIOD=$(R120_PERIOD)
 
-round_inputs := $(ROOT)/eco/round_open.tcl $(ROOT)/eco/round_close.tcl $(ROOT)/eco/electrical.tcl $(ROOT)/eco/placement.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES)
+round_inputs := $(ROOT)/eco/round_open.tcl $(ROOT)/$(SCRIPTS)/scan_controls.tcl $(ROOT)/eco/round_close.tcl $(ROOT)/eco/electrical.tcl $(ROOT)/eco/placement.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(ROOT)/$(SCRIPTS)/corners.tcl $(SETTINGS) $(SDC_FILES)
 round_route_inputs := $(ROOT)/$(SCRIPTS)/eco_route.tcl $(ROOT)/$(SCRIPTS)/eco_detail_route.tcl $(ROOT)/eco/placement.tcl $(ROOT)/$(SCRIPTS)/antenna_rounds.tcl $(ROOT)/$(SCRIPTS)/route_spef.tcl $(SETTINGS) $(SDC_FILES)
 round1_inputs := $(ROOT)/eco/round1.tcl $(ROOT)/eco/stage_effort.tcl $(round_inputs) $(R120_BUILD)/6_base.odb
 round1_route_inputs := $(round_route_inputs) $(R120_BUILD)/6_round1_placed.odb

@@ -99,11 +99,12 @@ set west_pin_groups {
 
 # ROUTING LAYERS
 set signal_layers Metal2-Metal5
-# Metal3 keeps most of its tracks for the channels' east-west buses. No
-# cell has a pin above Metal2, and Metal5's reserve left the corners of the
-# ch2 mouths 48 routing cells short in r12, so Metal5 keeps nearly all of its
-# tracks.
-set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.05}
+# Metal3 keeps most of its tracks for the channels' east-west buses: at
+# 0.3 the west mouth of ch2 overflowed 134 times in r31, and at 0.15 with
+# the same keep-out 21 times (r33). No cell has a pin above Metal2, and
+# Metal5's reserve left the corners of the ch2 mouths 48 routing cells short
+# in r12, so Metal5 keeps nearly all of its tracks.
+set layer_adjustments {Metal2 0.4 Metal3 0.15 Metal4 0.15 Metal5 0.05}
 
 # POWER GRID
 # At 0.1 W/mm2 in the spine, fed every 200 um along each TopMetal1 strap,

@@ -100,10 +100,21 @@ else
 fi
 wait
 
+# OPEN ITEMS
+# A step that fails while signoff/pending has a row for it (key ci:NAME) is
+# reported as open with the row's reason, as sign-off reports its own
+# pending rows, and does not fail the landing checks. A listed step that
+# passes fails them, because its row must go.
+pending_reason() {
+  awk -v key="ci:$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' signoff/pending 2> /dev/null
+}
+
 # SUMMARY
 passed=0
+open=0
 failed=0
 failures=()
+open_items=()
 echo
 for name in function xcheck latency flow early size floorplan floorplan_case scan scan_case scan_mixed_case; do
   status=missing
@@ -111,9 +122,22 @@ for name in function xcheck latency flow early size floorplan floorplan_case sca
   if [ -f "$logs/$name.result" ]; then
     read -r status seconds < "$logs/$name.result"
   fi
-  if [ "$status" = 0 ]; then
+  if reason=$(pending_reason "$name"); then
+    listed=1
+  else
+    listed=0
+  fi
+  if [ "$status" = 0 ] && [ $listed = 0 ]; then
     passed=$((passed + 1))
     verdict=pass
+  elif [ "$status" = 0 ]; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    verdict="FAIL (passes, but signoff/pending lists it)"
+  elif [ $listed = 1 ]; then
+    open=$((open + 1))
+    open_items+=("$name")
+    verdict=OPEN
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -123,14 +147,21 @@ for name in function xcheck latency flow early size floorplan floorplan_case sca
 done
 echo "wall time $((SECONDS - started)) s"
 
+for name in "${open_items[@]}" "${failures[@]}"; do
+  echo
+  if reason=$(pending_reason "$name"); then
+    echo "=== $name: listed in signoff/pending: $reason"
+  fi
+  echo "=== $name: last lines of $logs/$name.log"
+  tail -n 20 "$logs/$name.log" 2> /dev/null || echo "no log"
+done
+if [ $open -gt 0 ]; then
+  echo
+  echo "open: ${open_items[*]}"
+fi
 if [ $failed -gt 0 ]; then
-  for name in "${failures[@]}"; do
-    echo
-    echo "=== $name: last lines of $logs/$name.log"
-    tail -n 20 "$logs/$name.log" 2> /dev/null || echo "no log"
-  done
   echo
   echo "failed: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $open open, $failed failed"
 [ $failed -eq 0 ]

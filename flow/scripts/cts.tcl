@@ -10,7 +10,7 @@ read_sdc $::env(SDC_FILE)
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
-unset_case_analysis [get_ports {scan_en test_mode}]
+source $scripts_dir/scan_controls.tcl
 
 set block [ord::get_db_block]
 
@@ -229,13 +229,7 @@ detailed_placement -max_displacement $max_displacement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports {scan_en test_mode}]
-# Left free, scan_en and test_mode reach the cfg_clk registers at an
-# arbitrary alignment of two asynchronous clocks, and the core registers at
-# the functional period. Sign-off times scan_en's setup in capture mode
-# against the tester's 40 ns cycle, and test_mode is static in every mode, so
-# the flow drops their setup and keeps their hold.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+source $scripts_dir/scan_controls.tcl
 estimate_parasitics -placement
 report_corners "after the tree, before repair"
 

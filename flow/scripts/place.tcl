@@ -17,15 +17,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# SCAN CONTROLS
-# The flow leaves scan_en and test_mode free, so that repair buffers their
-# fanout and fixes hold on the shift paths. Sign-off holds them per mode.
-unset_case_analysis [get_ports {scan_en test_mode}]
-# Left free, they reach the cfg_clk registers at an arbitrary alignment of two
-# asynchronous clocks. Sign-off times scan_en's setup in capture mode against
-# the tester's 40 ns cycle, and test_mode is static in every mode, so the flow
-# drops their setup and keeps their hold.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+source $scripts_dir/scan_controls.tcl
 
 # PORT REGISTERS
 # Every qm_ port has its register next to its pin. An input may pass two
@@ -131,6 +123,43 @@ global_placement -density $place_density {*}$global_placement_options
 foreach inst $held_flops {
   $inst setPlacementStatus PLACED
 }
+
+# CFG RESET SYNCHRONIZER
+# Its only pull in global placement is cfg_rst_n, so it lands at the pin,
+# about 850 um from the rest of the cfg_clk domain, and the clock tree's leaf
+# that reached it had 186 ps of slew at the typical corner in r31. It moves
+# to the centre of the other cfg_clk sinks, beside the register port, and
+# repair buffers the reset pin's wire, which is bounded as an asynchronous
+# input.
+set synchronizer_flops {}
+foreach inst [$block getInsts] {
+  if {[string match cfg_reset_sync.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend synchronizer_flops $inst
+  }
+}
+set cfg_sink_x 0
+set cfg_sink_y 0
+set cfg_sinks 0
+foreach iterm [[[$block findBTerm cfg_clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $synchronizer_flops $inst] >= 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set cfg_sink_x [expr {$cfg_sink_x + $x}]
+  set cfg_sink_y [expr {$cfg_sink_y + $y}]
+  incr cfg_sinks
+}
+if {[llength $synchronizer_flops] != 2 || $cfg_sinks == 0} {
+  error "cfg reset synchronizer: [llength $synchronizer_flops] flops and $cfg_sinks other cfg_clk sinks"
+}
+set x [expr {$cfg_sink_x / $cfg_sinks / $site_dbu * $site_dbu}]
+set y [expr {[$core yMin] + ($cfg_sink_y / $cfg_sinks - [$core yMin]) / $row_dbu * $row_dbu}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $synchronizer_flops] {
+  $inst setLocation $x $y
+  set x [expr {$x + [[$inst getMaster] getWidth] / $site_dbu * $site_dbu + $site_dbu}]
+}
+puts "moved the cfg reset synchronizer to the centre of $cfg_sinks cfg_clk sinks"
 
 # SCAN CHAINS
 source $scripts_dir/scan_stitch.tcl

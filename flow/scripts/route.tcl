@@ -10,9 +10,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use_cells
-unset_case_analysis [get_ports {scan_en test_mode}]
-# Scan control setup is left to sign-off's capture mode, as in the tree stage.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+source $scripts_dir/scan_controls.tcl
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $signal_layers
