@@ -382,6 +382,9 @@ fixed in the flow's settings (see RTL freeze below).
 - Every SRAM read is captured by a register in the first rows in front of its
   DOUT pin, and every ``qm_`` port has its register in the first five rows
   under its pin. The flow holds these flops there through global placement.
+  The cfg reset synchronizer is moved after global placement to the centre of
+  the other ``cfg_clk`` sinks, because its reset pin alone would keep it at
+  the west edge, on a clock leaf 850 um from the register port.
 - Pins: ``qm_`` on the south edge, centred on the spine, in the queue
   manager's order (valid, ready, descriptor bits 0 to 47, then the enqueue
   lanes bit-interleaved, bit 0 of every lane first, then the lanes' valid
@@ -433,7 +436,7 @@ Budgets
    * - ``reg_`` inputs and outputs
      - 9 ns outside of 20 ns
    * - scan and other ports, shift and capture
-     - 25% of the 40 ns period outside; ``scan_en`` against both clocks, timed in capture
+     - 25% of the 40 ns period outside; ``scan_en`` against both clocks, timed in capture, and bounded at 24 ns from its port in the flow's functional timing
    * - crossings and reset inputs
      - ``set_max_delay 8`` with ``set_false_path -hold``
    * - SRAM read into its capture register

@@ -305,6 +305,15 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 21
      - not reached
      - as r30
+   * - r34-release-1.2
+     - fb186a9 (``make signoff`` from an empty build folder)
+     - final database and sign-off of the base: 28 passed, electrical failed (two clock leaf buffers at fanout 9); the 120 MHz sign-off not ended at this record
+     - +0.082 (8.70, global route); -0.457 routed; +0.161 sign-off
+     - 0 / -7.757 / 0
+     - +0.037 (fast, global route); -0.039 routed; +0.007 sign-off
+     - 30
+     - route and eco: 0 router violations, 0 antenna nets; DRC passed
+     - 0.644 (synthesis)
    * - r31-base-mouth-keepout
      - 5d48c1b (copy of the tree to the route stage, then ``make signoff`` in the main checkout)
      - final database and sign-off of the base (eco and route repair at e9a03bc); failed electrical, slack and clocks; the 120 MHz rounds not run to their end

@@ -1,0 +1,107 @@
+r34: release 1.2 from an empty build folder
+===========================================
+
+``make signoff`` at fb186a9, started at 06:12Z with an empty build folder.
+Against r31 the run has three changes to the flow, each from a miss of r31's
+sign-off or global route:
+
+- ``scan_en`` is bounded at 24 ns from its port in every stage
+  (``flow/scripts/scan_controls.tcl``) where the flow used to false-path
+  its setup. On r31's placed database the bound read -8.28 ns before
+  ``repair_timing`` and +0.02 ns after it (260 buffers sized up).
+- The cfg reset synchronizer moves after global placement to the centre of
+  the other 81 ``cfg_clk`` sinks. In r31 it sat at the ``cfg_rst_n`` pin, and
+  the tree's leaf net that reached it ran 940 um from ``clkbuf_4_5__f_cfg_clk``
+  (185.6 ps of slew at the typical corner).
+- Metal3's global route adjustment is 0.15 instead of 0.3 (r33).
+
+Synthesis gave the same netlist as r31 (42,260 cells, 34,401 without
+buffers). Placement, on its own estimate::
+
+    max_delay/setup group core_clk
+    bank_rdata[478]_reg/SCE (sg13g2_sdfrbpq_1)   23.310   15.784    7.526 (MET)
+    worst slack max 0.09
+
+so the longest ``scan_en`` path is 15.8 ns with its input delay, where r31
+had 29.4 ns after the input delay. The clock tree::
+
+    after repair
+    slow        0.001      0.000      0.112      0.000
+    fast        4.494      0.000      0.049      0.000
+    cfg_clk         83 slow      1.013    1.048    1.095    0.082
+
+Global route left 30 overflows, against 134 in r31 (Metal2 3, Metal3 8,
+Metal4 2, Metal5 17)::
+
+    after global route
+    slow       -0.711    -64.235      0.000      0.000
+    after repair at global route
+    slow        0.082      0.000      0.129      0.000
+    fast        4.525      0.000      0.037      0.000
+
+Detailed route, violations after each iteration::
+
+    29559 11878 10146 989 498 369 306 297 245 124 78 75 55 55 2 1 1 1 1 0
+
+The first antenna round found 84 nets and inserted 156 diodes, and its
+route went ``2944 493 330 73 59 57 57 22 22 14 14 1 1 0``; the second (14
+nets, 33 diodes) and third (2 nets) routed to 0 as well. The route stage
+ended with 0 router violations and 0 antenna nets (09:33Z)::
+
+    after detailed route, extracted
+    slow       -0.457     -7.757     -0.007     -0.007
+    fast        4.481      0.000     -0.039     -0.536
+
+The eco stage repaired on that extraction::
+
+    after sizing on the extraction
+    slow        0.202      0.000     -0.007     -0.007
+    eco: 52 drivers sized up for slew or capacitance
+    eco: 4 clock sinks moved to a nearer leaf net
+    after repair on the extraction
+    slow        0.202      0.000      0.166      0.000
+    fast        4.481      0.000      0.050      0.000
+    eco: 293 cells new or resized, wires of 596 nets removed
+
+The eco stage's route of the changed nets went
+``2834 590 573 61 60 60 45 45 4 3 3 0``, and its antenna round
+``92 18 25 7 7 0``; the stage took 09:33Z to about 10:45Z, against 27
+minutes in r31, because its stubborn-tile iterations took about 10 minutes
+each. The base build ended at 10:54Z. ``layout_mre.png`` is the final
+database.
+
+Sign-off of the base
+--------------------
+
+``signoff run signoff/mre.toml -j 5 --record`` ran from 10:54Z to 11:24Z
+beside the 120 MHz rounds::
+
+    PASS  bench        16 of 16 items passed, 59 s
+    PASS  coverage     3 of 3 items passed, 120 s
+    PASS  slack        57 of 57 items passed, 343 s
+    PASS  clocks       24 of 24 items passed, 498 s
+    FAIL  electrical   19 of 28 items passed, 332 s
+      fail fanout/func/slow_1p08V_125C: 2 pins over; worst
+      clkbuf_6_30__f_core_clk_regs/X 9 (at most 8),
+      clkbuf_6_53__f_core_clk_regs/X 9 (at most 8)
+      (the same two pins in every mode and corner)
+    SIGNOFF FAIL mre (not signed off): 28 passed; failed: electrical;
+      not applicable: frozen, rebuilt, levels, faults, record
+
+with setup slack +0.161 ns, hold slack +0.007 ns and 93.86 mW in its
+figures. DRC, LVS, equivalence, IR, gate-level simulation and mutants
+passed. The two misses of r31 that this run was for are gone: capture-mode
+slack and the cfg clock pins' slew both pass.
+
+Two leaf buffers of the core tree drive 9 clock pins. The eco stage moved 4
+clock sinks to a nearer leaf net, and its search skips a net with more
+iterms than the fanout limit, driver included, so on its own it cannot make
+a ninth load; the cause was not found in this session. The miss stands in
+signoff/pending. The own checks of the base failed only on the size check
+(34,401 cells without buffers, open); the floorplan, scan and frozen
+checks and their bad cases passed.
+
+Not run or not ended when this record was written: the 120 MHz revision's
+sign-off (started 11:20Z; its rounds and own checks ended with status 0).
+``--record`` rewrote the base's rows of runs/signoff.csv with this failed
+run's figures; that change was not committed.
