@@ -307,7 +307,7 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - as r30
    * - r34-release-1.2
      - fb186a9 (``make signoff`` from an empty build folder)
-     - final database and sign-off of the base: 28 passed, electrical failed (two clock leaf buffers at fanout 9); the 120 MHz sign-off not ended at this record
+     - final databases and sign-off of both revisions: the base 28 passed, ``mre-r120`` 29 passed (+0.117 ns at 8.33 ns, 0.76% of the budget); both failed electrical on two clock buffers at fanout 9
      - +0.082 (8.70, global route); -0.457 routed; +0.161 sign-off
      - 0 / -7.757 / 0
      - +0.037 (fast, global route); -0.039 routed; +0.007 sign-off

@@ -191,7 +191,9 @@ dict for {inst iterms} $sram_clocks {
   while {$best > $sram_clock_tolerance && $reach < [[$block getDieArea] dx] + [[$block getDieArea] dy]} {
     dict for {net_name driver} $taps {
       set net [$block findNet $net_name]
-      if {[llength [$net getITerms]] > $clock_max_fanout} {
+      # A two-port queue macro brings two clock pins, so the net must have
+      # room for all of them: r34's two queue macros each made a ninth load.
+      if {[llength [$net getITerms]] - 1 + [llength $iterms] > $clock_max_fanout} {
         continue
       }
       lassign [$driver getLocation] x y

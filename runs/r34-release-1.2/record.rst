@@ -93,15 +93,50 @@ figures. DRC, LVS, equivalence, IR, gate-level simulation and mutants
 passed. The two misses of r31 that this run was for are gone: capture-mode
 slack and the cfg clock pins' slew both pass.
 
-Two leaf buffers of the core tree drive 9 clock pins. The eco stage moved 4
-clock sinks to a nearer leaf net, and its search skips a net with more
-iterms than the fanout limit, driver included, so on its own it cannot make
-a ninth load; the cause was not found in this session. The miss stands in
+Two leaf buffers of the core tree drive 9 clock pins. They have 9 loads in
+the tree stage's database already: each drives seven leaf buffers and the
+two clock pins (``A_CLK``, ``B_CLK``) of one queue macro. The tree stage
+hangs an SRAM's clock pins on a register tree net with at most 8 iterms,
+which leaves room for one more load, and the two-port queue macros bring
+two. The search now counts the macro's pins (``flow/scripts/cts.tcl``);
+the tree stage run alone on this run's placed database with that change
+gave the same repair figures (+0.001 ns, +0.112 ns slow hold, +0.050 ns
+fast) and no clock net over 8 loads, and put the queue macros on
+``clknet_6_31`` and ``clknet_6_63``, 0.053 and 0.043 ns off their targets.
+The layout has not been built again with it. The miss stands in
 signoff/pending. The own checks of the base failed only on the size check
 (34,401 cells without buffers, open); the floorplan, scan and frozen
 checks and their bad cases passed.
 
-Not run or not ended when this record was written: the 120 MHz revision's
-sign-off (started 11:20Z; its rounds and own checks ended with status 0).
-``--record`` rewrote the base's rows of runs/signoff.csv with this failed
-run's figures; that change was not committed.
+The 120 MHz revision
+--------------------
+
+The four rounds ran on this base from 10:54Z to 11:20Z (slow corner, 8.33
+ns, setup and hold WNS)::
+
+    round1 input          -0.209     -2.419      0.080
+    round1: stage effort pass 1 resized 112 gates
+    round1 routed          0.211      0.000      0.082
+    round2 routed          0.240      0.000      0.076   (4 cells new or resized)
+    round3 routed          0.240      0.000      0.082   (stage effort resized 0 gates)
+    round4 routed          0.117      0.000      0.080   (74 gates by stage effort)
+
+Round 4's route lost 0.133 ns of its sizing's +0.250 ns; round 3 alone had
+ended at +0.240 ns. Its sign-off (``signoff/mre_r120.toml -j 10``, 11:20Z
+to 11:51Z)::
+
+    PASS  slack        57 of 57 items passed, 122 s
+    PASS  frozen       8 of 8 items passed, 165 s
+    PASS  drc          3 of 3 items passed, 1798 s
+    FAIL  electrical   19 of 28 items passed, 120 s
+      (the base's two clock buffers at fanout 9)
+    SIGNOFF FAIL mre-r120 (not signed off): 29 passed; failed: electrical
+
+with setup slack +0.117 ns, hold +0.006 ns, 97.48 mW, and 17 cells added,
+212 resized and 144 moved against the base, 0.76% of the 4% budget
+(counted against r31's 49,079 instances, the denominator in
+signoff/mre_r120.toml; r34's own count was not taken). Its own
+checks (frozen macros and grid, scan shift) passed.
+
+``--record`` rewrote runs/signoff.csv with these failed runs' figures;
+that change was not committed, so the file keeps release 1.0's rows.

@@ -25,7 +25,7 @@ places, power grid and flow: `mre` at 115 MHz and `mre-r120` at 120 MHz.
 
 | revision | period | sign-off | run |
 | --- | --- | --- | --- |
-| `mre-r120` | 8.33 ns | not signed off: its rounds ended, its sign-off had not ended at this commit | r34 |
+| `mre-r120` | 8.33 ns | not signed off: 29 checks passed (setup +0.117 ns, 0.76% of the ECO budget), electrical failed on the base's two clock buffers at fanout 9 | r34 |
 | `mre` | 8.70 ns | not signed off: 28 checks passed, electrical failed on two core clock leaf buffers with fanout 9 against 8 | r34 |
 
 Release 1.2 is not signed off yet. Its RTL passes the sign-off command's
@@ -47,8 +47,14 @@ of setup (slow) on its extraction; the eco stage's sizing brought that to
 converged to 0. The base's sign-off (10:54Z to 11:24Z) passed 28 checks,
 slack in every mode and corner and the clocks among them (setup +0.161 ns,
 hold +0.007 ns, 93.86 mW), and failed only electrical: two leaf buffers of
-the core tree drive 9 clock pins against the limit of 8. The 120 MHz rounds
-ended; their sign-off had not ended at this commit.
+the core tree drive 9 clock pins against the limit of 8. The 120 MHz
+revision's four rounds (17 cells added, 212 resized, 144 moved: 0.76% of
+the 4% budget) and its sign-off passed 29 checks, slack at 8.33 ns
+(+0.117 ns), hold (+0.006 ns), frozen and DRC among them, and failed
+electrical on the same two buffers. Those buffers each drive seven leaf
+buffers and a two-port queue macro's two clock pins: the tree stage hung
+the macro's pins on a net with room for one. The tree stage is mended at
+the commit after this run's, which has not been laid out again.
 
 The layout run r31 (runs/r31-base-mouth-keepout) built the base to its
 final database and views, its eco and route repair stages at e9a03bc and
@@ -163,15 +169,16 @@ well, which must fail it.
 
 ## Open
 
-- Release 1.2 is not signed off. The base (r34) fails electrical on two
-  core clock leaf buffers, `clkbuf_6_30__f_core_clk_regs` and
+- Release 1.2 is not signed off. Both revisions of r34 fail electrical
+  on two core clock buffers, `clkbuf_6_30__f_core_clk_regs` and
   `clkbuf_6_53__f_core_clk_regs`, each driving 9 clock pins against the
-  fanout limit of 8 (signoff/pending); the cause is not yet found, and the
-  eco stage's moves of clock sinks are the first suspect. The 120 MHz
-  revision's sign-off had not ended at this commit, so its result and its
-  fit in the 4% budget are not known. The `scan_en` path is a sized chain
-  of buffers from the placement repair within the flow's bound, not a
-  balanced tree.
+  fanout limit of 8 (signoff/pending). `flow/scripts/cts.tcl` now counts
+  a two-port macro's two clock pins when it picks their net; the tree
+  stage alone on r34's placed database then left no clock net over 8
+  loads with the same repair figures, but the layout and sign-off have not
+  run again with it, and `make signoff` from the tree stage on is the next
+  run. The `scan_en` path is a sized chain of buffers from the placement
+  repair within the flow's bound, not a balanced tree.
 - The west mouth of ch2 (bank 0) is the block's tightest spot with the mask logic in every walker: global route
   overflowed by 38 (r29), 237 (r30), 134 (r31) and 30 (r34, Metal3 at
   0.15) there. r30's detailed
@@ -191,9 +198,7 @@ well, which must fail it.
   about 500 cells between code arrangements, so the figure carries that
   much noise. The sign-off command's own size bar (1.5 times the planned
   cells) passes.
-- `signoff run --release` was not run on release 1.2. The 120 MHz rounds
-  have not run on release 1.2's base, so their fit in the 4% budget
-  (1,963 changes of 49,079) is not known.
+- `signoff run --release` was not run on release 1.2.
 - A core reset asserted within about 20 ns before the cfg_clk edge at which
   `reg_ack` would rise can still let `reg_ack` rise during the reset; the
   request is then made again after the reset (doc/interface.rst, Resets).
