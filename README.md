@@ -54,28 +54,11 @@ the 4% budget) and its sign-off passed 29 checks, slack at 8.33 ns
 electrical on the same two buffers. Those buffers each drive seven leaf
 buffers and a two-port queue macro's two clock pins: the tree stage hung
 the macro's pins on a net with room for one. The tree stage is mended at
-the commit after this run's, which has not been laid out again.
+133d627, which has not been laid out again.
 
-The layout run r31 (runs/r31-base-mouth-keepout) built the base to its
-final database and views, its eco and route repair stages at e9a03bc and
-the stages before them at 5d48c1b, whose inputs to them are the same:
-+0.260 ns of setup at 8.70 ns (slow corner) and +0.050 ns of hold (fast
-corner) on the flow's extraction, no router violation after the route
-repair stage, 49,079 instances with a function. Its sign-off (`signoff run
-signoff/mre.toml -j 5 --record`, constraints of e9a03bc) passed equivalence,
-the RTL and structure checks, crossings, placement, grid, routing,
-antennas, power, static IR, DRC, LVS, gate-level simulation and mutants,
-and failed electrical (one SRAM write-data pin's slew behind the buffer that
-the route repair moved), slack (capture-mode paths from `scan_en`, timed
-against the 8 ns crossing bound) and clocks (two cfg clock pins at 185.6 ps
-against 150 at the typical corner); its bench and coverage did not run,
-because their builds were stopped with the make processes. On the same
-database, trials with 6cae8cb's route repair and 85974df's constraints
-passed electrical and left one miss in slack: `scan_en` reaches the scan
-enables through a chain of about 70 buffers, 29.4 ns at the slow corner,
--0.365 ns against the tester's 40 ns cycle, because the flow does not time
-its setup. The 120 MHz rounds were not run to their end, so `mre-r120` has
-no final database. The misses stand in signoff/pending.
+r34's base also passed bench (16 of 16) and coverage in its sign-off, on
+the same RTL and bench as 9dc48f9. The earlier layout runs of release 1.2
+(r29 to r33) and what each decided are in runs/runs.rst.
 
 | target | specification | release 1.2 so far |
 | --- | --- | --- |
@@ -84,6 +67,7 @@ no final database. The misses stand in signoff/pending.
 | STATUS.drain after a further group write | waits only for lookups before the later write | `updates` run (the drain case of release 1.1's known miss) |
 | scan_en between the last shift and capture | 40 ns | capture-mode slack passes at every corner (sign-off of r34) |
 | core_clk setup and hold, func | 8.70 ns; hold met | setup +0.161 ns, hold +0.007 ns (sign-off of r34) |
+| 120 MHz revision by timing ECO | 8.33 ns; at most 4% of instances changed | setup +0.117 ns, hold +0.006 ns; 0.76% changed (sign-off of r34) |
 | DRC, LVS, antennas, IR | clean, 3% | DRC, LVS, routing, antennas and static IR pass (sign-off of r34) |
 | power, workload | | 93.86 mW at the typical corner (sign-off of r34) |
 | cells | about 30,000; estimate 26,000 to 34,000 over the lane range | 42,260 at synthesis, 34,401 without buffers (over the estimate, see Open) |
