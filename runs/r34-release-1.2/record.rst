@@ -140,3 +140,22 @@ checks (frozen macros and grid, scan shift) passed.
 
 ``--record`` rewrote runs/signoff.csv with these failed runs' figures;
 that change was not committed, so the file keeps release 1.0's rows.
+
+Tree stage mended (133d627)
+---------------------------
+
+``make clock_report`` at 133d627, meant to read this run's final databases,
+rebuilt the base from the tree stage instead, because its target depends
+on the final database and the tree stage's script had changed. It was
+stopped in the route stage's repair after global route, at 12:48Z. Those
+two stages, with the mended tree, against r34::
+
+    after repair (tree)      slow  0.001  0.000  0.112  0.000   (r34 the same)
+                             fast  4.494  0.000  0.050  0.000   (r34 hold 0.049)
+    cts: desc_queue.queue_high.macro takes clknet_6_31__leaf_core_clk_regs
+    cts: desc_queue.queue_low.macro takes clknet_6_63__leaf_core_clk_regs
+    after global route       slow -0.712 -67.629               (r34 -0.711 -64.235)
+    global route overflow    32                                (r34 30)
+
+The clock report of this run's final databases was therefore not made, and
+the insertion delays in doc/integration.rst stay release 1.0's.
