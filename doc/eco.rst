@@ -118,6 +118,38 @@ Sign-off of the revision after round 4 (run r19) read the same setup,
 +0.175 ns, passed in every mode and corner, and counted 17 cells added,
 320 resized and 238 moved against the base: 1.20% of the 4% budget.
 
+On release 1.2's base
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 runs the same four rounds on its own routed base (run r35):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round (on r35's base)
+     - setup at 8.33 ns on its input / after its sizing / routed
+     - cells new or resized
+   * - 1
+     - -0.184 / +0.250 / +0.055 ns (stage effort: 137 and 10 gates)
+     - 219
+   * - 2
+     - +0.055 / +0.255 / +0.263 ns
+     - 18
+   * - 3
+     - +0.263 / +0.263 / +0.263 ns (stage effort: 0 gates)
+     - 1
+   * - 4
+     - +0.263 / +0.253 / +0.185 ns (stage effort: 19 gates)
+     - 21
+
+Hold at the fast corner ended at +0.051 ns. The rounds were chosen on
+release 1.0's base; on this base round 2 already ended with +0.263 ns, and
+round 4's route took 0.068 ns of its sizing back, so its run here cost
+0.078 ns of setup margin against round 3's result. Sign-off of the revision
+(run r35) passed in every mode and corner with setup +0.185 ns and hold
++0.051 ns, and counted 33 cells added, 225 resized and 150 moved against
+the base: 0.82% of the 4% budget.
+
 Moving cells on critical nets, which "A Network Flow Approach to Timing
 Driven Incremental Placement for ASICs" (Dutt et al.) describes under "TD
 Analytical Global Placement (TAN)", and buffering long wires were not run.

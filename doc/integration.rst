@@ -105,25 +105,25 @@ clock pin at the block's edge.
      - 120 MHz grade, 8.33 ns
    * - ``core_clk`` at the register clock pins, min / mean / max (ns)
      - slow
-     - 1.830 / 2.184 / 2.548
-     - 1.832 / 2.185 / 2.548
+     - 1.848 / 2.177 / 2.581
+     - 1.846 / 2.177 / 2.578
    * - ``core_clk`` at the register clock pins, min / mean / max (ns)
      - fast
-     - 0.718 / 0.853 / 0.995
-     - 0.719 / 0.853 / 0.995
+     - 0.708 / 0.839 / 0.981
+     - 0.707 / 0.839 / 0.979
    * - ``qm_`` port registers against the ``core_clk`` mean, min / max (ns)
      - slow; fast
-     - -0.190 / -0.114; -0.069 / -0.041
-     - -0.189 / -0.113; -0.069 / -0.040
+     - -0.189 / -0.106; -0.078 / -0.048
+     - -0.191 / -0.106; -0.078 / -0.048
    * - ``cfg_clk`` at the register clock pins, min / mean / max (ns)
      - slow; fast
-     - 0.902 / 0.934 / 1.000; 0.353 / 0.365 / 0.395
-     - 0.902 / 0.934 / 1.000; 0.353 / 0.365 / 0.395
+     - 0.657 / 0.679 / 0.705; 0.259 / 0.272 / 0.290
+     - 0.657 / 0.679 / 0.705; 0.259 / 0.272 / 0.290
 
-The figures are r19's, from ``make clock_report``
+The figures are release 1.2's, run r35, from ``make clock_report``
 (``flow/scripts/report_clock.tcl`` on each revision's final database and
 each corner's SPEF). The revision keeps the base's tree, so its arrivals
-differ only by its wires and the loads of resized cells, by 2 ps at most.
+differ only by its wires and the loads of resized cells, by 3 ps at most.
 
 Cell Liberty revision
 ---------------------
@@ -137,7 +137,8 @@ is revision 0.1.4. Its delay and constraint tables match 0.1.3's to within
 value, and static timing loads a net with the range's upper end for setup
 and its lower end for hold. With 0.1.4 the block therefore reads slower for
 setup and faster for hold than it did at sign-off. The flow's sessions on
-the routed base gave:
+release 1.0's routed base gave (release 1.2's layout was not timed with
+0.1.4):
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +168,9 @@ paths those 0.29 ns of setup and 0.05 ns of hold, and will show setup and
 hold misses inside the block that sign-off did not have.
 
 The 120 MHz grade was not timed with 0.1.4. It keeps the base's tree, and
-its rounds changed 1.2% of the base's cells, so we expect the same
-allowance to cover it. The
+its rounds changed 1.20% of the base's cells in release 1.0 and 0.82% in
+release 1.2 (doc/eco.rst), so the same allowance is expected to cover it;
+that expectation was not checked. The
 block's Liberty views carry 0.1.3's single pin capacitances and were not
 made again with 0.1.4. The design plan's timing correlation section gives
 the comparison of the two files.
@@ -345,10 +347,10 @@ release 1.0's, so the tables below hold for every release. Against release
   the current link state, with the tables, before it sets ``CTRL.enable``
 - the register port's behaviour across a core reset and the group-table
   read bound of doc/interface.rst
-- clock insertion delays, power and the port register arrivals of the new
-  layout, which are measured by the clock report and sign-off of its run;
-  the figures in this page (insertion 1.83 to 2.55 ns for ``core_clk`` at
-  the slow corner, among others) are release 1.0's until that run ends
+- the clock insertion delays and port register arrivals of the new layout
+  (Clock arrival, run r35); ``cfg_clk`` reaches its registers about 0.26 ns
+  earlier at the slow corner than in release 1.0, and ``core_clk``'s
+  spread is 0.733 ns against 0.718 ns
 
 Tables
 ------

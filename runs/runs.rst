@@ -305,6 +305,15 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 21
      - not reached
      - as r30
+   * - r35-release-1.2
+     - 27babbe (``make signoff`` from r34's tree stage database of 133d627's ``cts.tcl``; base signed off again at 8fe7f78)
+     - final databases and sign-off of both revisions: SIGNOFF PASS ``mre`` (29 passed) and ``mre-r120`` (30 passed, +0.185 ns at 8.33 ns, 0.82% of the budget)
+     - +0.039 (8.70, global route); -0.255 routed; +0.186 sign-off
+     - 0 / -2.351 / 0
+     - +0.050 (fast, global route); -0.038 routed; +0.038 sign-off
+     - 32
+     - route and eco: 0 router violations, 0 antenna nets; DRC passed
+     - 0.644 (synthesis)
    * - r34-release-1.2
      - fb186a9 (``make signoff`` from an empty build folder)
      - final databases and sign-off of both revisions: the base 28 passed, ``mre-r120`` 29 passed (+0.117 ns at 8.33 ns, 0.76% of the budget); both failed electrical on two clock buffers at fanout 9

@@ -19,57 +19,42 @@ last shift and the capture edge. The block is laid out again from one RTL
 that holds the mask and the repairs, on release 1.0's outline, pins, macro
 places, power grid and flow: `mre` at 115 MHz and `mre-r120` at 120 MHz.
 
-![Routed base of release 1.2, run r34](runs/r34-release-1.2/layout_mre.png)
+![Routed base of release 1.2, run r35](runs/r35-release-1.2/layout_mre.png)
 
 ## Release 1.2
 
 | revision | period | sign-off | run |
 | --- | --- | --- | --- |
-| `mre-r120` | 8.33 ns | not signed off: 29 checks passed (setup +0.117 ns, 0.76% of the ECO budget), electrical failed on the base's two clock buffers at fanout 9 | r34 |
-| `mre` | 8.70 ns | not signed off: 28 checks passed, electrical failed on two core clock leaf buffers with fanout 9 against 8 | r34 |
+| `mre-r120` | 8.33 ns | SIGNOFF PASS, 30 passed: setup +0.185 ns, hold +0.051 ns, 0.82% of instances changed against the 4% budget | r35 |
+| `mre` | 8.70 ns | SIGNOFF PASS, 29 passed: setup +0.186 ns, hold +0.038 ns, 93.86 mW | r35 |
 
-Release 1.2 is not signed off yet. Its RTL passes the sign-off command's
-function checks at 9dc48f9 (`signoff run signoff/mre.toml --only
-lock,design,bench,coverage,mutants`): the bench's 16 of 16 items, the new
-cases among them, coverage of 99.76% of lines and 99.38% of branches, and
-mutants 29 of 30 and 20 of 20 in control logic.
+Both revisions of release 1.2 are signed off by the sign-off command on
+the databases of run r35 (runs/r35-release-1.2): `make signoff` at
+27babbe, whose flow is 133d627's, with `signoff/pending` at 8fe7f78 and
+the ECO budget counted against r35's base at 93cbf04. The run began at the
+route stage on r34's placed database (fb186a9, built from an empty build
+folder) and the tree stage that 133d627's `flow/scripts/cts.tcl` made on
+it, since the flow's hashes of the earlier stages matched. The base's first
+sign-off in that run failed only because signoff/pending still listed the
+clock fanout miss that the mended tree stage removed; with the row gone,
+`make signoff_mre` signed the same databases off. Global route left 32
+overflows; the route and eco stages ended with 0 router violations and 0
+antenna nets; the 120 MHz revision's four rounds changed 33 cells added,
+225 resized and 150 moved against the base's 49,455. The own checks
+passed except the size check (Open). `signoff run --release` has not
+been run (Open). The figures in this README are r35's unless a row names
+another run.
 
-The layout run r34 (runs/r34-release-1.2), `make signoff` at fb186a9 from
-an empty build folder, carries the repairs of r31's misses: the flow bounds
-`scan_en` at 24 ns from its port instead of false-pathing its setup
-(placed: 15.8 ns worst path with its input delay, where r31 had a chain of
-29.4 ns after it), the cfg reset synchronizer is placed beside the other
-`cfg_clk` sinks instead of at its pin, and Metal3's global route
-adjustment is 0.15. Global route left 30 overflows (134 in r31), and the
-route stage ended with 0 router violations and 0 antenna nets at -0.457 ns
-of setup (slow) on its extraction; the eco stage's sizing brought that to
-+0.202 ns with hold +0.050 ns (fast), and its route of the 596 changed nets
-converged to 0. The base's sign-off (10:54Z to 11:24Z) passed 28 checks,
-slack in every mode and corner and the clocks among them (setup +0.161 ns,
-hold +0.007 ns, 93.86 mW), and failed only electrical: two leaf buffers of
-the core tree drive 9 clock pins against the limit of 8. The 120 MHz
-revision's four rounds (17 cells added, 212 resized, 144 moved: 0.76% of
-the 4% budget) and its sign-off passed 29 checks, slack at 8.33 ns
-(+0.117 ns), hold (+0.006 ns), frozen and DRC among them, and failed
-electrical on the same two buffers. Those buffers each drive seven leaf
-buffers and a two-port queue macro's two clock pins: the tree stage hung
-the macro's pins on a net with room for one. The tree stage is mended at
-133d627, which has not been laid out again.
-
-r34's base also passed bench (16 of 16) and coverage in its sign-off, on
-the same RTL and bench as 9dc48f9. The earlier layout runs of release 1.2
-(r29 to r33) and what each decided are in runs/runs.rst.
-
-| target | specification | release 1.2 so far |
+| target | specification | release 1.2 |
 | --- | --- | --- |
 | register request across a core reset | made after the reset, never acknowledged with its write lost | `core_reset` run: reset swept over every phase of an open write and read, two masters, 2- and 10-cycle resets, at 8.70 and 8.33 ns |
 | group-table read with lookups held by a credit stall | a fixed bound | `credits` run: acknowledged within 8 cfg_clk cycles; `descriptors` run: 200 reads in dense traffic |
 | STATUS.drain after a further group write | waits only for lookups before the later write | `updates` run (the drain case of release 1.1's known miss) |
-| scan_en between the last shift and capture | 40 ns | capture-mode slack passes at every corner (sign-off of r34) |
-| core_clk setup and hold, func | 8.70 ns; hold met | setup +0.161 ns, hold +0.007 ns (sign-off of r34) |
-| 120 MHz revision by timing ECO | 8.33 ns; at most 4% of instances changed | setup +0.117 ns, hold +0.006 ns; 0.76% changed (sign-off of r34) |
-| DRC, LVS, antennas, IR | clean, 3% | DRC, LVS, routing, antennas and static IR pass (sign-off of r34) |
-| power, workload | | 93.86 mW at the typical corner (sign-off of r34) |
+| scan_en between the last shift and capture | 40 ns | capture-mode slack passes at every corner (sign-off of r35) |
+| core_clk setup and hold, func | 8.70 ns; hold met | setup +0.186 ns, hold +0.038 ns (sign-off of r35) |
+| 120 MHz revision by timing ECO | 8.33 ns; at most 4% of instances changed | setup +0.185 ns, hold +0.051 ns; 0.82% changed (sign-off of r35) |
+| DRC, LVS, antennas, IR, electrical | clean, 3% | DRC, LVS, routing, antennas, electrical and static IR pass (sign-off of r35) |
+| power, workload | | 93.86 mW at 8.70 ns, 97.44 mW at 8.33 ns, typical corner (sign-off of r35) |
 | cells | about 30,000; estimate 26,000 to 34,000 over the lane range | 42,260 at synthesis, 34,401 without buffers (over the estimate, see Open) |
 | throughput, workload conditions | 4.0 copies per cycle | 4.467 at 8.70 ns, 4.448 at 8.33 ns (bench) |
 
@@ -153,26 +138,23 @@ well, which must fail it.
 
 ## Open
 
-- Release 1.2 is not signed off. Both revisions of r34 fail electrical
-  on two core clock buffers, `clkbuf_6_30__f_core_clk_regs` and
-  `clkbuf_6_53__f_core_clk_regs`, each driving 9 clock pins against the
-  fanout limit of 8 (signoff/pending). `flow/scripts/cts.tcl` now counts
-  a two-port macro's two clock pins when it picks their net; the tree
-  stage alone on r34's placed database then left no clock net over 8
-  loads with the same repair figures, but the layout and sign-off have not
-  run again with it, and `make signoff` from the tree stage on is the next
-  run. The `scan_en` path is a sized chain of buffers from the placement
+- The `scan_en` path is a sized chain of buffers from the placement
   repair within the flow's bound, not a balanced tree.
+- r35 was not built from an empty build folder: it began at the route
+  stage on r34's placed database and the tree stage's database of 133d627
+  (both made by the committed flow, whose stage hashes matched). A
+  `make signoff` from an empty folder at the current commit has not run
+  on release 1.2's final flow.
 - The west mouth of ch2 (bank 0) is the block's tightest spot with the mask logic in every walker: global route
-  overflowed by 38 (r29), 237 (r30), 134 (r31) and 30 (r34, Metal3 at
-  0.15) there. r30's detailed
+  overflowed by 38 (r29), 237 (r30), 134 (r31), 30 (r34, Metal3 at
+  0.15) and 32 (r35) there. r30's detailed
   route stalled at about 370 violations. r31's route converged to two
   shorts of one net, which the route repair stage clears on that database,
   but its eco stage, which draws every wire again on the route's guides,
   had 188 violations after thirteen iterations, so the eco stage now
   routes only the nets that it changed (e9a03bc, 27 minutes in r31). In
   r34 that route was slower: 45 violations after eight iterations, about
-  10 minutes each, at 10:28Z.
+  10 minutes each, at 10:28Z; in r35 it ended at 0 after twelve.
 - The own size check fails (`ci:size` in signoff/pending, so CI reports it as open):
   synthesis gives 34,401 cells without buffers at `LANES` = 5 (2,974 of
   them tie cells, most on the SRAMs' constant pins) against the
@@ -182,7 +164,9 @@ well, which must fail it.
   about 500 cells between code arrangements, so the figure carries that
   much noise. The sign-off command's own size bar (1.5 times the planned
   cells) passes.
-- `signoff run --release` was not run on release 1.2.
+- `signoff run --release` has not been run on release 1.2. It compares
+  figures with runs/signoff.csv, which r35's sign-offs rewrite with
+  `--record` (it refuses both in one run).
 - A core reset asserted within about 20 ns before the cfg_clk edge at which
   `reg_ack` would rise can still let `reg_ack` rise during the reset; the
   request is then made again after the reset (doc/interface.rst, Resets).
