@@ -115,10 +115,16 @@ Record and release bars
 
 Both sign-offs above ran with ``--record``; their rewrite of
 runs/signoff.csv was reverted before it was committed, so the two
-sign-offs were run once more with ``--record`` on the same databases from
-18:57Z to write it. ``signoff run --release`` refuses ``--record`` in the
-same run ("CI and releases compare figures with the record") and was not
-run.
+sign-offs ran once more with ``--record`` on the same databases (18:57Z
+to 19:39Z, ``-j 5`` and ``-j 7``) and gave the same results and figures:
+``SIGNOFF PASS mre: 29 passed`` and ``SIGNOFF PASS mre-r120: 30 passed``.
+a9c6411 commits that record. ``signoff run --release`` refuses
+``--record`` in the same run ("CI and releases compare figures with the
+record"); it ran on both revisions from 19:40Z to 20:03Z against that
+record, with its own output folders, ``-j 7`` and ``-j 8``::
+
+    SIGNOFF PASS mre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mre-r120: 31 passed; not applicable: rebuilt, levels, faults
 
 Clock report
 ------------

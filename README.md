@@ -41,8 +41,10 @@ clock fanout miss that the mended tree stage removed; with the row gone,
 overflows; the route and eco stages ended with 0 router violations and 0
 antenna nets; the 120 MHz revision's four rounds changed 33 cells added,
 225 resized and 150 moved against the base's 49,455. The own checks
-passed except the size check (Open). `signoff run --release` has not
-been run (Open). The figures in this README are r35's unless a row names
+passed except the size check (Open). With the record of r35's sign-offs
+committed (a9c6411), `signoff run --release` passed on both revisions'
+databases: `SIGNOFF PASS mre: 30 passed` and `SIGNOFF PASS mre-r120: 31
+passed`. The figures in this README are r35's unless a row names
 another run.
 
 | target | specification | release 1.2 |
@@ -164,9 +166,6 @@ well, which must fail it.
   about 500 cells between code arrangements, so the figure carries that
   much noise. The sign-off command's own size bar (1.5 times the planned
   cells) passes.
-- `signoff run --release` has not been run on release 1.2. It compares
-  figures with runs/signoff.csv, which r35's sign-offs rewrite with
-  `--record` (it refuses both in one run).
 - A core reset asserted within about 20 ns before the cfg_clk edge at which
   `reg_ack` would rise can still let `reg_ack` rise during the reset; the
   request is then made again after the reset (doc/interface.rst, Resets).
