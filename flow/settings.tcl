@@ -2,8 +2,8 @@
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # The cells' Liberty is the platform's (revision 0.1.3), which sign-off
-# reads. The kit's own (0.1.4) gives cell delays about 3% longer, which was
-# 0.22 ns on r12's worst path.
+# reads. The kit's own (0.1.4) has the same delay tables within 0.5% but gives
+# input pin capacitance ranges, whose upper end static timing takes for setup.
 set stdcell_lib_dir $platform_dir/lib
 
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -185,7 +185,7 @@ set antenna_ratio_margin 10
 set rc_scale {slow 1.12 fast 0.88}
 # Routing runs alone at the end of the flow. Its results repeat only at a
 # fixed thread count.
-set route_threads 8
+set route_threads 10
 # Plain fill only: decap cells break M1.b next to routed Metal1.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

@@ -84,8 +84,11 @@ module mre_dispatch #(
   // Each waiting item keeps one bit per context, set where the context holds
   // an unfinished descriptor of the item's flow. A free context can only be
   // loaded with the item handed off at that edge, so its bit takes the
-  // comparison with that item instead. The hold at E3 is then an AND-OR of
-  // registers.
+  // comparison with that item instead, at every edge at which the item waits:
+  // the capture item's bits at its load and at each hand-off from the skid
+  // (whether the capture item moves into the skid or stays, as it does while
+  // a table command holds look_valid low), the skid item's as it moves in.
+  // The hold at E3 is then an AND-OR of registers.
   logic [FLOW_BITS-1:0] look_flow;
   logic [FLOW_BITS-1:0] skid_flow;
   logic [FLOW_BITS-1:0] wi_flow;
@@ -117,6 +120,10 @@ module mre_dispatch #(
     end else begin
       if (look_load) begin
         look_match <= next_match;
+      end else if (fire && skid_valid) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          look_match[s] <= busy[s] ? look_match[s] : look_same;
+        end
       end
       if (skid_load) begin
         for (int s = 0; s < SLOTS; s++) begin

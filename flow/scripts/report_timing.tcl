@@ -3,10 +3,12 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 
 # LIBRARIES
-# The SRAMs have no fast view at -40 C, so their -55 C view stands in at the fast corner.
+# The cells' Liberty is the platform's, as in the flow and sign-off. The SRAMs
+# have no fast view at -40 C, so their -55 C view stands in at the fast corner.
+set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro $macros {
   read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
   read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
