@@ -69,7 +69,8 @@
       "+test=cfg_reset",
       "+test=workload",
       "+test=port_mask",
-      "+test=mask_reset"
+      "+test=mask_reset",
+      "+test=flow_commands"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1880,6 +1880,85 @@ module mre_tb;
                        model.group_table[group]));
     endtask
 
+    // FLOW ORDER UNDER TABLE COMMANDS
+    // Descriptors of four flows (groups 1 and 2, this module, source ports 40 and 41) are offered in every cycle,
+    // with each credit back within a cycle of its record, while table commands run back to back on the register
+    // port. First group-table reads of group 1 or 2 alternate with group-table writes of group 3, each write
+    // storing the entry that the read before it left in the staging, so that no staging write stands between
+    // two commands. Then list-table reads of the walked lists' heads alternate with list-table writes of a spare
+    // entry. A descriptor that waits in the lookup while the one ahead of it is handed off must still wait for
+    // the last record of every earlier descriptor of its flow; check_flow judges that at the ports, for every
+    // record. Group 3 and the spare entry are read back at the end.
+    task test_flow_commands();
+      localparam logic [2:0] MODULE_ID = 3'd5;
+      localparam int GROUP_COMMANDS = 1600;
+      localparam int LIST_COMMANDS = 400;
+      int heads[4];
+      int spare;
+      int index;
+      int accepted_before;
+      longint cycle_before;
+      bit traffic;
+
+      configure_plain(MODULE_ID);
+      for (int g = 1; g <= 3; g++) begin
+        build_list($urandom_range(4, 2), 2, 4, 40, heads[g]);
+        write_group(g, group_entry(8'd1 << MODULE_ID, heads[g], MODULE_ID));
+      end
+      spare = allocate_entry();
+      write_list(spare, model.list_table[heads[1]]);
+      enable(1);
+      accepted_before = accepted_count;
+      cycle_before = cycle;
+
+      traffic = 1;
+      fork
+        // Four flows, a descriptor offered in every cycle
+        begin
+          while (traffic) begin
+            while (traffic && pending.size() > 2)
+              @(posedge core_clk);
+            if (traffic)
+              send(front_port(1 + $urandom_range(1), 40 + $urandom_range(1)));
+          end
+        end
+
+        // Table commands back to back
+        begin
+          wait_cycles(20);
+          for (int i = 0; i < GROUP_COMMANDS; i++) begin
+            index = 1 + (i / 2) % 2;
+            if (i % 2 == 0) begin
+              reg_write_word(COMMAND, {14'd0, 1'b1, 1'b0, 5'd0, 11'(index)});
+              foreach (stage_shadow[w])
+                stage_shadow[w] = model.group_table[index][32*w +: 32];
+            end else begin
+              reg_write_word(COMMAND, {14'd0, 1'b0, 1'b0, 5'd0, 11'd3});
+              model.group_table[3] = with_parity(model.group_table[index], 1'b0);
+            end
+          end
+          for (int i = 0; i < LIST_COMMANDS; i++) begin
+            index = heads[1 + (i / 2) % 2];
+            if (i % 2 == 0) begin
+              reg_write_word(COMMAND, {14'd0, 1'b1, 1'b1, 5'd0, 11'(index)});
+              foreach (stage_shadow[w])
+                stage_shadow[w] = model.list_table[index][32*w +: 32];
+            end else begin
+              reg_write_word(COMMAND, {14'd0, 1'b0, 1'b1, 5'd0, 11'(spare)});
+              model.list_table[spare] = with_parity(model.list_table[index], 1'b0);
+            end
+          end
+          traffic = 0;
+        end
+      join
+      wait_idle(40000, "flow order under table commands");
+      expect_table(0, 3, "flow order under table commands");
+      expect_table(1, spare, "flow order under table commands");
+      check_counters("flow order under table commands");
+      $display("flow commands: %0d descriptors of four flows in %0d cycles, %0d group and %0d list commands",
+               accepted_count - accepted_before, cycle - cycle_before, GROUP_COMMANDS, LIST_COMMANDS);
+    endtask
+
     // A walk held on its lane by credits holds a later descriptor of its flow, and the lookups behind that one
     // fill the group read stages. A group table read must still be made.
     task test_group_read_stall();
@@ -3705,6 +3784,7 @@ module mre_tb;
       "drain_later_lookup": suite.test_drain_later_lookup();
       "reset_handshake": suite.test_reset_handshake();
       "group_read_stall": suite.test_group_read_stall();
+      "flow_commands": suite.test_flow_commands();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
