@@ -69,8 +69,7 @@
       "+test=cfg_reset",
       "+test=workload",
       "+test=port_mask",
-      "+test=mask_reset",
-      "+test=flow_commands"
+      "+test=mask_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2203,6 +2203,10 @@ module mre_tb;
 
       // A walk looked up after two writes, held while an earlier one ends
       test_drain_later_lookup();
+
+      // Flow order under table commands back to back
+      wait_idle();
+      test_flow_commands();
     endtask
 
     task wait_done(input logic [20:0] handles[$], input int timeout, input string what);
