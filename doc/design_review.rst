@@ -158,14 +158,18 @@ sessions before the last sign-off.
 Release 1.2: repairs, laid out anew
 -----------------------------------
 
-Release 1.2 repairs three faults of the RTL and one timing check: a write
-lost when a core reset met its acknowledge in flight, a group-table read
-held by lookups waiting behind a credit stall, ``STATUS.drain`` waiting for
-lookups made after a further group write, and ``scan_en``'s change between
-the last shift and the capture edge, which no mode timed. The block is laid
-out again from one RTL with the mask and the repairs, on release 1.0's
-floorplan, outline, pins, macro places, power grid and flow. The plan of the
-repairs was reviewed in the same way before the layout run.
+Release 1.2 repairs three faults of release 1.1's RTL and one timing check:
+a write lost when a core reset met its acknowledge in flight, a group-table
+read held by lookups waiting behind a credit stall, ``STATUS.drain`` waiting
+for lookups made after a further group write, and ``scan_en``'s change
+between the last shift and the capture edge, which no mode timed. It also
+repairs a fault that the group-table read's repair brought in (F9): a table
+command let a descriptor start before the end of an earlier one of its flow.
+The block is laid out again from one RTL with the mask and the repairs, on
+release 1.0's floorplan, outline, pins, macro places, power grid and flow.
+The plan of the first three repairs was reviewed in the same way before the
+layout runs (F1 to F8); F9 is a failing case found against the RTL of those
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +211,7 @@ repairs was reviewed in the same way before the layout run.
      - minor
      - ``scan_en`` has input delays against both clocks.
      - capture-mode timing and the ``crossings`` check at sign-off
+   * - F9. Descriptors of four flows offered in every cycle while group-table reads and writes run back to back. A descriptor waits in the group lookup's capture stage with ``look_valid`` low (the cycle after a group-table write, the cycle that shows a read's data, or while a read has displaced its entry) as the skid's item of another flow is handed off to a free context. The capture item's flow match is not taken against that item, so it is handed off while that context still holds an earlier descriptor of its flow, and its records reach a port before the earlier one's last record.
+     - serious
+     - The dispatch forms the capture item's match bit of every free context again at each hand-off from the skid while the capture item stays, from the comparison with the item handed off. The hold stays an AND-OR of registers. The drain marks move with each descriptor and were already held while it waits.
+     - ``updates`` run (four flows at full rate under 1,600 group-table and 400 list-table commands back to back, flow order judged at the ports for every record); the dispatch's assertion that no item is handed off while a busy context holds its flow

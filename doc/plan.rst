@@ -106,9 +106,13 @@ The comparison is split to keep the hold shallow at E3:
   match vector with one bit per context of every lane (20 bits).
 - A context that is free at an edge can only be loaded with the item
   dispatched at that edge, so its bit takes the comparison of that item's
-  tag with the waiting descriptor's instead. The capture stage and the skid
-  each keep a vector, and the skid's is formed the same way when an item
-  moves into it.
+  tag with the waiting descriptor's instead, at every edge at which the
+  descriptor waits. The capture stage and the skid each keep a vector. The
+  skid's is formed the same way when an item moves into it. The capture
+  stage's is formed again at each hand-off from the skid while its item
+  stays, as it does for a cycle after a group-table write, in the cycle
+  that shows a group-table read's data, and while a read has displaced
+  its entry.
 - At E3 the descriptor is held while its vector has a bit set for a context
   that is still busy. The hold is an AND-OR of registers (about six gates
   from the busy flops to the hand-off), and the stages behind it stall as
