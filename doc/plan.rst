@@ -595,8 +595,8 @@ instances whose master has an output or at least two inputs: logic,
 buffers, clock buffers, clock gates, flip-flops and tie cells. Fill, antenna
 diodes and the 14 macros carry no function and are left out, as sign-off's
 frozen figures leave them out. ``make base_cells`` counts them on the base's
-routed database: 49,455 on release 1.2's base (r35; 47,844 on release 1.0's,
-r19), so the rounds may change at most 1,978.
+routed database: 49,149 on release 1.2's base (r36; 47,844 on release 1.0's,
+r19), so the rounds may change at most 1,965.
 ``signoff/mre_r120.toml`` computes the share from sign-off's
 ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``;
 a cell that is both resized and moved counts twice.

@@ -28,13 +28,13 @@ max = 8.33
 # INSTANCE BUDGET
 # Cells added, removed, resized or moved over all rounds, as a share of the
 # base's standard-cell instances that carry function. The base's routed
-# database (r35) holds 49,455 instances whose master has an output or two
+# database (r36) holds 49,149 instances whose master has an output or two
 # inputs, so fill, decap, antenna diodes and macros are left out, as they are
 # from the frozen figures. A cell that is both resized and moved counts twice.
 # The count must be taken again whenever the base is rebuilt.
 [[goal]]
 figure = "eco_cells_pct"
-value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / 49455"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / 49149"
 max = 4.0
 
 # MODES
