@@ -2,19 +2,19 @@ name,figure,value
 mre,bench_copies_per_cycle,4.467
 mre,bench_window_end_ns,200252
 mre,bench_window_start_ns,187202
-mre,cell_area_um2,897504
+mre,cell_area_um2,899915
 mre,core_area_um2,5.19281e+06
 mre,die_area_um2,5.29494e+06
-mre,excepted_endpoints,29184
+mre,excepted_endpoints,29192
 mre,exceptions,17
-mre,hold_slack_ns,0.037926
+mre,hold_slack_ns,0.041566
 mre,max_delays_ns,8
 mre,period_ns,8.7
-mre,power_mw,93.8573
-mre,setup_slack_ns,0.186468
-mre,synth_cells,42260
-mre,timed_endpoints,69055
-mre,wire_length_um,4.96783e+06
+mre,power_mw,93.9416
+mre,setup_slack_ns,0.229185
+mre,synth_cells,41718
+mre,timed_endpoints,69059
+mre,wire_length_um,4.9794e+06
 mre-mask,bench_copies_per_cycle,4.467
 mre-mask,bench_window_end_ns,200252
 mre-mask,bench_window_start_ns,187202
@@ -35,20 +35,20 @@ mre-mask,wire_length_um,4.98639e+06
 mre-r120,bench_copies_per_cycle,4.467
 mre-r120,bench_window_end_ns,200252
 mre-r120,bench_window_start_ns,187202
-mre-r120,cell_area_um2,901771
+mre-r120,cell_area_um2,904789
 mre-r120,core_area_um2,5.19281e+06
 mre-r120,die_area_um2,5.29494e+06
-mre-r120,eco_cells_pct,0.824992
-mre-r120,excepted_endpoints,29184
+mre-r120,eco_cells_pct,1.17195
+mre-r120,excepted_endpoints,29192
 mre-r120,exceptions,17
-mre-r120,hold_slack_ns,0.050596
+mre-r120,hold_slack_ns,0.051051
 mre-r120,max_delays_ns,8
 mre-r120,period_ns,8.33
-mre-r120,power_mw,97.4383
-mre-r120,setup_slack_ns,0.184811
-mre-r120,synth_cells,42260
-mre-r120,timed_endpoints,69055
-mre-r120,wire_length_um,4.96961e+06
+mre-r120,power_mw,97.5701
+mre-r120,setup_slack_ns,0.20033
+mre-r120,synth_cells,41718
+mre-r120,timed_endpoints,69059
+mre-r120,wire_length_um,4.98138e+06
 mre-r120-mask,bench_copies_per_cycle,4.467
 mre-r120-mask,bench_window_end_ns,200252
 mre-r120-mask,bench_window_start_ns,187202
