@@ -121,34 +121,33 @@ Sign-off of the revision after round 4 (run r19) read the same setup,
 On release 1.2's base
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 runs the same four rounds on its own routed base (run r35):
+Release 1.2 runs the same four rounds on its own routed base (run r36):
 
 .. list-table::
    :header-rows: 1
 
-   * - round (on r35's base)
+   * - round (on r36's base)
      - setup at 8.33 ns on its input / after its sizing / routed
      - cells new or resized
    * - 1
-     - -0.184 / +0.250 / +0.055 ns (stage effort: 137 and 10 gates)
-     - 219
+     - -0.141 / +0.196 / +0.104 ns (stage effort: 131 and 21 gates)
+     - 245
    * - 2
-     - +0.055 / +0.255 / +0.263 ns
-     - 18
+     - +0.104 / +0.248 / +0.181 ns
+     - 29
    * - 3
-     - +0.263 / +0.263 / +0.263 ns (stage effort: 0 gates)
-     - 1
+     - +0.181 / +0.257 / +0.227 ns (stage effort: 0 gates)
+     - 5
    * - 4
-     - +0.263 / +0.253 / +0.185 ns (stage effort: 19 gates)
-     - 21
+     - +0.227 / +0.250 / +0.200 ns (stage effort: 68 gates)
+     - 82
 
 Hold at the fast corner ended at +0.051 ns. The rounds were chosen on
-release 1.0's base; on this base round 2 already ended with +0.263 ns, and
-round 4's route took 0.068 ns of its sizing back, so its run here cost
-0.078 ns of setup margin against round 3's result. Sign-off of the revision
-(run r35) passed in every mode and corner with setup +0.185 ns and hold
-+0.051 ns, and counted 33 cells added, 225 resized and 150 moved against
-the base: 0.82% of the 4% budget.
+release 1.0's base. On this base each round's route gave back 0.03 to 0.09
+ns of its sizing, and round 4 ended 0.027 ns under round 3's result.
+Sign-off of the revision (run r36) passed in every mode and corner with
+setup +0.200 ns and hold +0.051 ns, and counted 3 cells added, 344 resized
+and 229 moved against the base: 1.17% of the 4% budget.
 
 Moving cells on critical nets, which "A Network Flow Approach to Timing
 Driven Incremental Placement for ASICs" (Dutt et al.) describes under "TD

@@ -105,22 +105,22 @@ clock pin at the block's edge.
      - 120 MHz grade, 8.33 ns
    * - ``core_clk`` at the register clock pins, min / mean / max (ns)
      - slow
-     - 1.848 / 2.177 / 2.581
-     - 1.846 / 2.177 / 2.578
+     - 1.899 / 2.198 / 2.640
+     - 1.902 / 2.198 / 2.641
    * - ``core_clk`` at the register clock pins, min / mean / max (ns)
      - fast
-     - 0.708 / 0.839 / 0.981
-     - 0.707 / 0.839 / 0.979
+     - 0.742 / 0.863 / 1.020
+     - 0.742 / 0.864 / 1.020
    * - ``qm_`` port registers against the ``core_clk`` mean, min / max (ns)
      - slow; fast
-     - -0.189 / -0.106; -0.078 / -0.048
-     - -0.191 / -0.106; -0.078 / -0.048
+     - -0.165 / -0.086; -0.069 / -0.040
+     - -0.164 / -0.085; -0.068 / -0.039
    * - ``cfg_clk`` at the register clock pins, min / mean / max (ns)
      - slow; fast
-     - 0.657 / 0.679 / 0.705; 0.259 / 0.272 / 0.290
-     - 0.657 / 0.679 / 0.705; 0.259 / 0.272 / 0.290
+     - 0.809 / 0.825 / 0.854; 0.337 / 0.346 / 0.361
+     - 0.809 / 0.825 / 0.854; 0.337 / 0.346 / 0.361
 
-The figures are release 1.2's, run r35, from ``make clock_report``
+The figures are release 1.2's, run r36, from ``make clock_report``
 (``flow/scripts/report_clock.tcl`` on each revision's final database and
 each corner's SPEF). The revision keeps the base's tree, so its arrivals
 differ only by its wires and the loads of resized cells, by 3 ps at most.
@@ -168,7 +168,7 @@ paths those 0.29 ns of setup and 0.05 ns of hold, and will show setup and
 hold misses inside the block that sign-off did not have.
 
 The 120 MHz grade was not timed with 0.1.4. It keeps the base's tree, and
-its rounds changed 1.20% of the base's cells in release 1.0 and 0.82% in
+its rounds changed 1.20% of the base's cells in release 1.0 and 1.17% in
 release 1.2 (doc/eco.rst), so the same allowance is expected to cover it;
 that expectation was not checked. The
 block's Liberty views carry 0.1.3's single pin capacitances and were not
@@ -348,9 +348,9 @@ release 1.0's, so the tables below hold for every release. Against release
 - the register port's behaviour across a core reset and the group-table
   read bound of doc/interface.rst
 - the clock insertion delays and port register arrivals of the new layout
-  (Clock arrival, run r35); ``cfg_clk`` reaches its registers about 0.26 ns
+  (Clock arrival, run r36); ``cfg_clk`` reaches its registers about 0.11 ns
   earlier at the slow corner than in release 1.0, and ``core_clk``'s
-  spread is 0.733 ns against 0.718 ns
+  spread is 0.741 ns against 0.718 ns
 
 Tables
 ------

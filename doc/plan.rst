@@ -481,9 +481,9 @@ and rows, and is written into the flow's settings as ``core_size``.
 Release 1.2 changes the RTL by the port mask and the repairs of the register
 port's reset, the group-table read and the drain status. It keeps the
 outline, pins, macro places, power grid and flow of release 1.0, and the
-flow's synthesis gives 42,260 standard cells (34,401 without buffers,
-31,427 without buffers and ties), 6,629 flip-flops and 0.644 mm2 of
-standard-cell area (0.568 mm2 without buffers).
+flow's synthesis gives 41,718 standard cells (33,953 without buffers,
+30,979 without buffers and ties), 6,629 flip-flops and 0.643 mm2 of
+standard-cell area (0.566 mm2 without buffers; run r36).
 
 
 Timing correlation

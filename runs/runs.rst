@@ -305,6 +305,15 @@ derates; before the clock tree, clocks are ideal and hold is not judged.
      - 21
      - not reached
      - as r30
+   * - r36-release-1.2
+     - aadbba2 (``make signoff`` from an empty build folder; bench of 915a12b, ECO budget of 95d41af)
+     - final databases and sign-off of both revisions with the flow-order repair: SIGNOFF PASS ``mre`` (29 passed) and ``mre-r120`` (30 passed, +0.200 ns at 8.33 ns, 1.17% of the budget)
+     - +0.080 (8.70, global route); -0.132 routed; +0.229 sign-off
+     - 0 / -1.583 / 0
+     - +0.034 (fast, global route); -0.009 routed; +0.042 sign-off
+     - 16
+     - route and eco: 0 router violations, 0 antenna nets; DRC passed
+     - 0.643 (synthesis)
    * - r35-release-1.2
      - 27babbe (``make signoff`` from r34's tree stage database of 133d627's ``cts.tcl``; base signed off again at 8fe7f78)
      - final databases and sign-off of both revisions: SIGNOFF PASS ``mre`` (29 passed) and ``mre-r120`` (30 passed, +0.185 ns at 8.33 ns, 0.82% of the budget)
