@@ -145,3 +145,13 @@ setup slack is 0.043 ns better and its hold 0.004 ns better, global route
 had half the overflows, and the 120 MHz rounds changed 576 instances
 against r35's 408 (1.17% against 0.82% of the budget) for +0.200 ns
 against +0.185 ns.
+
+Release bars
+------------
+
+With the record of both sign-offs committed (515a1ec), ``signoff run
+--release`` ran on both revisions' databases from 01:29Z to 01:55Z, with
+its own output folders, ``-j 7`` and ``-j 8``::
+
+    SIGNOFF PASS mre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mre-r120: 31 passed; not applicable: rebuilt, levels, faults

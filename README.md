@@ -11,53 +11,51 @@ IHP SG13G2 with 14 SRAM macros, built by the project's own Yosys and
 OpenROAD flow at 115 MHz, with a 120 MHz revision made by timing ECO rounds
 on the routed 115 MHz database.
 
-Release 1.2 repairs three faults of release 1.1's RTL (a register write lost
-when a core reset met its acknowledge in flight, a group-table read held
-behind lookups waiting on a credit stall, and `STATUS.drain` waiting for
-lookups made after a further group write) and times `scan_en` between the
-last shift and the capture edge. The block is laid out again from one RTL
-that holds the mask and the repairs, on release 1.0's outline, pins, macro
-places, power grid and flow: `mre` at 115 MHz and `mre-r120` at 120 MHz.
+Release 1.2 repairs four faults of the RTL (a register write lost when a
+core reset met its acknowledge in flight, a group-table read held behind
+lookups waiting on a credit stall, `STATUS.drain` waiting for lookups made
+after a further group write, and a descriptor started before the end of an
+earlier descriptor of its flow when a table command held the lookup's
+capture stage, which the group-table read's repair had brought in) and
+times `scan_en` between the last shift and the capture edge. The block is laid out again from one RTL that holds the mask and the
+repairs, on release 1.0's outline, pins, macro places, power grid and flow:
+`mre` at 115 MHz and `mre-r120` at 120 MHz.
 
-![Routed base of release 1.2, run r35](runs/r35-release-1.2/layout_mre.png)
+![Routed base of release 1.2, run r36](runs/r36-release-1.2/layout_mre.png)
 
 ## Release 1.2
 
 | revision | period | sign-off | run |
 | --- | --- | --- | --- |
-| `mre-r120` | 8.33 ns | SIGNOFF PASS, 30 passed: setup +0.185 ns, hold +0.051 ns, 0.82% of instances changed against the 4% budget | r35 |
-| `mre` | 8.70 ns | SIGNOFF PASS, 29 passed: setup +0.186 ns, hold +0.038 ns, 93.86 mW | r35 |
+| `mre-r120` | 8.33 ns | SIGNOFF PASS, 30 passed: setup +0.200 ns, hold +0.051 ns, 1.17% of instances changed against the 4% budget | r36 |
+| `mre` | 8.70 ns | SIGNOFF PASS, 29 passed: setup +0.229 ns, hold +0.042 ns, 93.94 mW | r36 |
 
 Both revisions of release 1.2 are signed off by the sign-off command on
-the databases of run r35 (runs/r35-release-1.2): `make signoff` at
-27babbe, whose flow is 133d627's, with `signoff/pending` at 8fe7f78 and
-the ECO budget counted against r35's base at 93cbf04. The run began at the
-route stage on r34's placed database (fb186a9, built from an empty build
-folder) and the tree stage that 133d627's `flow/scripts/cts.tcl` made on
-it, since the flow's hashes of the earlier stages matched. The base's first
-sign-off in that run failed only because signoff/pending still listed the
-clock fanout miss that the mended tree stage removed; with the row gone,
-`make signoff_mre` signed the same databases off. Global route left 32
-overflows; the route and eco stages ended with 0 router violations and 0
-antenna nets; the 120 MHz revision's four rounds changed 33 cells added,
-225 resized and 150 moved against the base's 49,455. The own checks
-passed except the size check (Open). With the record of r35's sign-offs
-committed (a9c6411), `signoff run --release` passed on both revisions'
-databases: `SIGNOFF PASS mre: 30 passed` and `SIGNOFF PASS mre-r120: 31
-passed`. The figures in this README are r35's unless a row names
-another run.
+the databases of run r36 (runs/r36-release-1.2): `make signoff` at
+aadbba2 from an empty build folder, which built the base, its four
+120 MHz rounds, the sign-off of both with `--record` and the own checks
+of both. The sign-offs read the bench of 915a12b and, for the 120 MHz
+revision, the ECO budget counted on r36's base (95d41af); the RTL and
+flow are aadbba2's. Global route left 16 overflows; the route and eco
+stages ended with 0 router violations and 0 antenna nets; the four rounds
+changed 3 cells added, 344 resized and 229 moved against the base's
+49,149. Every own check passed. With the record of r36's sign-offs committed
+(515a1ec), `signoff run --release` passed on both revisions' databases:
+`SIGNOFF PASS mre: 30 passed` and `SIGNOFF PASS mre-r120: 31 passed`.
+The figures in this README are r36's unless a row names another run.
 
 | target | specification | release 1.2 |
 | --- | --- | --- |
 | register request across a core reset | made after the reset, never acknowledged with its write lost | `core_reset` run: reset swept over every phase of an open write and read, two masters, 2- and 10-cycle resets, at 8.70 and 8.33 ns |
 | group-table read with lookups held by a credit stall | a fixed bound | `credits` run: acknowledged within 8 cfg_clk cycles; `descriptors` run: 200 reads in dense traffic |
 | STATUS.drain after a further group write | waits only for lookups before the later write | `updates` run (the drain case of release 1.1's known miss) |
-| scan_en between the last shift and capture | 40 ns | capture-mode slack passes at every corner (sign-off of r35) |
-| core_clk setup and hold, func | 8.70 ns; hold met | setup +0.186 ns, hold +0.038 ns (sign-off of r35) |
-| 120 MHz revision by timing ECO | 8.33 ns; at most 4% of instances changed | setup +0.185 ns, hold +0.051 ns; 0.82% changed (sign-off of r35) |
-| DRC, LVS, antennas, IR, electrical | clean, 3% | DRC, LVS, routing, antennas, electrical and static IR pass (sign-off of r35) |
-| power, workload | | 93.86 mW at 8.70 ns, 97.44 mW at 8.33 ns, typical corner (sign-off of r35) |
-| cells | about 30,000; estimate 26,000 to 34,000 over the lane range | 42,260 at synthesis, 34,401 without buffers (over the estimate, see Open) |
+| flow order under table commands | a descriptor starts only after the last record of every earlier one of its flow, whatever the register port does | `updates` run: four flows at full rate under 1,600 group-table and 400 list-table commands back to back, order judged at the ports |
+| scan_en between the last shift and capture | 40 ns | capture-mode slack passes at every corner (sign-off of r36) |
+| core_clk setup and hold, func | 8.70 ns; hold met | setup +0.229 ns, hold +0.042 ns (sign-off of r36) |
+| 120 MHz revision by timing ECO | 8.33 ns; at most 4% of instances changed | setup +0.200 ns, hold +0.051 ns; 1.17% changed (sign-off of r36) |
+| DRC, LVS, antennas, IR, electrical | clean, 3% | DRC, LVS, routing, antennas, electrical and static IR (0.11%) pass (sign-off of r36) |
+| power, workload | | 93.94 mW at 8.70 ns, 97.57 mW at 8.33 ns, typical corner (sign-off of r36) |
+| cells | about 30,000; estimate 26,000 to 34,000 over the lane range | 41,718 at synthesis, 33,953 without buffers (r36) |
 | throughput, workload conditions | 4.0 copies per cycle | 4.467 at 8.70 ns, 4.448 at 8.33 ns (bench) |
 
 Releases 1.0 and 1.1 are signed off at their own commits: release 1.0 at
@@ -142,30 +140,24 @@ well, which must fail it.
 
 - The `scan_en` path is a sized chain of buffers from the placement
   repair within the flow's bound, not a balanced tree.
-- r35 was not built from an empty build folder: it began at the route
-  stage on r34's placed database and the tree stage's database of 133d627
-  (both made by the committed flow, whose stage hashes matched). A
-  `make signoff` from an empty folder at the current commit has not run
-  on release 1.2's final flow.
 - The west mouth of ch2 (bank 0) is the block's tightest spot with the mask logic in every walker: global route
   overflowed by 38 (r29), 237 (r30), 134 (r31), 30 (r34, Metal3 at
-  0.15) and 32 (r35) there. r30's detailed
+  0.15), 32 (r35) and 16 (r36) there. r30's detailed
   route stalled at about 370 violations. r31's route converged to two
   shorts of one net, which the route repair stage clears on that database,
   but its eco stage, which draws every wire again on the route's guides,
   had 188 violations after thirteen iterations, so the eco stage now
   routes only the nets that it changed (e9a03bc, 27 minutes in r31). In
-  r34 that route was slower: 45 violations after eight iterations, about
-  10 minutes each, at 10:28Z; in r35 it ended at 0 after twelve.
-- The own size check fails (`ci:size` in signoff/pending, so CI reports it as open):
-  synthesis gives 34,401 cells without buffers at `LANES` = 5 (2,974 of
-  them tie cells, most on the SRAMs' constant pins) against the
-  specification's estimate of 26,000 to 34,000 over the lane range.
-  Release 1.1's tree gave 33,866. Each repair alone synthesized to within
-  about 160 cells of that, but ABC's mapping of the same logic moved by
-  about 500 cells between code arrangements, so the figure carries that
-  much noise. The sign-off command's own size bar (1.5 times the planned
-  cells) passes.
+  r36 the route stage reached 0 after thirteen iterations and the eco
+  stage's route after eight.
+- The own size check passes with 47 cells to spare: synthesis gives 33,953
+  cells without buffers at `LANES` = 5 (2,974 of them tie cells, most on
+  the SRAMs' constant pins) against the specification's estimate of 26,000
+  to 34,000 over the lane range. ABC's mapping of nearly the same logic
+  moves by about 450 cells between code arrangements (34,401 on r35's RTL
+  with the same tools), so a small RTL change can take the count over the
+  estimate again. The sign-off command's own size bar (1.5 times the
+  planned cells) passes.
 - A core reset asserted within about 20 ns before the cfg_clk edge at which
   `reg_ack` would rise can still let `reg_ack` rise during the reset; the
   request is then made again after the reset (doc/interface.rst, Resets).
@@ -185,8 +177,13 @@ well, which must fail it.
 - Sign-off times the cells with the platform's Liberty (revision 0.1.3). The
   kit's own (0.1.4) has the same delay tables within 0.5% but gives input
   pin capacitance ranges, whose upper end static timing takes for setup
-  (doc/plan.rst, Timing correlation). The comment in `flow/settings.tcl`
-  still says "about 3% longer", and the placement timing report
-  (`flow/scripts/report_timing.tcl`) still reads 0.1.4.
+  (doc/plan.rst, Timing correlation; doc/integration.rst, Cell Liberty
+  revision). Release 1.2's layout was not timed with 0.1.4.
 - The route's retry on DRT-1231 (the nets of the pins that the router names
   lose their wires and it runs again) was not exercised.
+- The flow-order case under table commands runs inside the `updates` run,
+  since sign-off allows at most 12 bench runs; `+test=flow_commands` runs it
+  alone. Its commands copy a read entry into group 3 or a spare list entry,
+  so no staging write stands between two commands. Group rewrites with
+  staging writes between commands, as software makes them, are in other
+  parts of the bench, which passed on the faulty RTL at their seeds.
