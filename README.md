@@ -83,9 +83,9 @@ check, the floorplan check and the scan shift simulation, each own check
 with its failing case, and ends with a line `N passed, N open, N failed`.
 A step that fails while signoff/pending has a row `ci:NAME` for it is
 reported as open with that row's reason and does not fail CI; a listed
-step that passes fails it. At 3b0e90d it took 12.5 minutes in a fresh
-clone with an empty HOME (`.ci/run`), beside two sign-off runs, and ended
-with `10 passed, 1 open, 0 failed`: the size check is open (Open).
+step that passes fails it; signoff/pending lists no row. At f76c989 it
+took 8.9 minutes in a fresh clone with an empty HOME (`.ci/run`) and
+ended with `11 passed, 0 open, 0 failed`.
 
 Flow stages: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make route`, `make eco`, `make route_repair`, `make finish`,
